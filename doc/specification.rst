@@ -1,0 +1,551 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst   Harlech-PCP macro specification
+.. ---------------------------------------------------------------------------
+
+=================================
+Harlech-PCP pulse compressor
+=================================
+
+1 Design
+========
+
+Harlech-PCP compresses the radar pulses of one receive polarization and
+removes the surface echo from them. Complex baseband samples enter from the
+DDC in the west on a 32-bit AXI4-Stream. An overlap-save framer cuts each
+pulse into 256-point blocks that each yield 192 new gates. One radix-2
+in-place FFT engine does the forward transform, the product with a replica
+spectrum and the inverse transform. A surface locator finds the peak of the
+squared magnitude inside a window placed from the previous pulse, and a
+clutter subtractor removes a scaled template around it. Corrected gates
+leave in the east on a 32-bit AXI4-Stream, followed by a surface record for
+each pulse. An AHB-Lite slave in the north, on the fabric clock, holds the
+configuration and loads the replica and template memories.
+
+The macro is hardened flat on IHP SG13G2 as ``harlech_pcp``. It holds about
+32,000 cells and six SRAM macros. The backend ASIC carries two instances,
+one for each polarization.
+
+2 Function
+==========
+
+2.1 Number formats
+------------------
+
+Every complex value is a pair of 16-bit two's complement numbers in Q1.15,
+with I in bits 15:0 and Q in bits 31:16 of a 32-bit word. This holds for
+samples, gates, replica bins, template words, twiddles and the peak value.
+
+Two operations are used at every rounding point.
+
+* ``rne(v, s)`` divides the integer v by 2^s and rounds to the nearest
+  integer, with ties to the even integer.
+* ``sat16(v)`` limits v to the range -32,768 to 32,767. A value that is
+  changed by ``sat16`` is a saturation event.
+
+2.2 Pulses
+----------
+
+A pulse is the run of samples from a beat with ``s_axis_tuser`` set to the
+next beat with ``s_axis_tlast`` set. It has N samples, with 1 <= N <= 65,535,
+and gives exactly N gates. The samples are x[0] to x[N-1], and x[n] is zero
+for n < 0 and n >= N.
+
+Gate g of a pulse is the circular convolution of each 256-point block with
+the replica's impulse response, computed through the transforms of
+sections 2.4 to 2.6. For a replica spectrum H that is the 256-point DFT of
+a filter h of at most 65 taps, and with no rounding, gate g equals
+
+    y[g] = (sum over k = 0 to 64 of h[k] x[g - k]) / 2^m
+
+where m is the number of inverse stages that halve (section 2.6).
+
+2.3 Overlap-save blocks
+-----------------------
+
+Block b of a pulse (b = 0, 1, ...) holds the 256 samples x[192b - 64] to
+x[192b + 191], position j holding x[192b - 64 + j]. A pulse has
+ceil(N / 192) blocks. Block b gives gates 192b to 192b + 191 from positions
+64 to 255 of its inverse transform, and gates at N or above are not sent.
+A block becomes ready when its 192 new samples, or the pulse's last sample,
+have been written.
+
+2.4 Transforms
+--------------
+
+Both transforms use one butterfly on a pair of words (a, b) at positions i
+and i + h with a twiddle W:
+
+====================  ==========================================================
+Step                  Operation
+====================  ==========================================================
+sum, difference       s = a + b, d = a - b (17 bits, each of I and Q)
+halve                 if the stage halves: s = rne(s, 1), d = rne(d, 1);
+                      otherwise s = sat16(s), d = sat16(d)
+twiddle product       p = d x W, as a complex product of 33-bit parts
+round                 d' = sat16(rne(p, 15)) for each of I and Q
+write                 position i takes s, position i + h takes d'
+====================  ==========================================================
+
+Halving never saturates, because the halved sum of two 16-bit values fits
+in 16 bits.
+
+The twiddle is W(k) = cos(2 pi k / 256) - j sin(2 pi k / 256) in the
+forward transform and its conjugate in the inverse. Each part is
+``sat16(round(32768 x value))`` with ordinary rounding of the real value,
+so W(0) = 32,767 + j0. The twiddle table holds k = 0 to 127.
+
+The forward transform is decimation in frequency. Stage s (0 to 7) has the
+span h = 128 / 2^s. Butterfly n (0 to 127, issued in that order) works on
+i = (n div h) x 2h + (n mod h) with the twiddle index k = (n mod h) x 2^s.
+Every forward stage halves. The spectrum is then in bit-reversed order, so
+that position p holds bin ``bitrev8(p)``, scaled by 1/256.
+
+The inverse transform runs the same butterfly on the bit-reversed product
+with spans 1 up to 128. Stage s (0 to 7) has the span h = 2^s. Butterfly n
+works on i = (n div h) x 2h + (n mod h), with the twiddle index
+k = h x bitrev(n div h), where the group index n div h is reversed over
+7 - s bits. The result is in natural order, position j holding the time
+sample j. Inverse stage s halves when bit s of the pulse's ``IFFT_MASK``
+is 1.
+
+2.5 Replica product
+-------------------
+
+The replica memory holds two spectra, replica 0 and replica 1, each of 256
+bins in natural bin order. Between the transforms, the product pass takes
+position p (0 to 255, in that order) and replaces the word v there with
+``sat16(rne(v x H[bitrev8(p)], 15))`` for each of I and Q, where H is the
+replica that the pulse's ``REPLICA_SEL`` selects.
+
+2.6 Scaling
+-----------
+
+The forward transform scales by 1/256, and the inverse transform without
+halving gains 256, so a pulse with ``IFFT_MASK`` = 0 has unit gain from
+input to gate. Each set bit of the mask halves the output and lowers the
+risk of saturation in the later stages.
+
+2.7 Surface locator
+-------------------
+
+The locator computes the power P(g) = I^2 + Q^2 of each gate as an unsigned
+32-bit number.
+
+The window is placed before the pulse's first gate arrives.
+
+* If the pulse's set is marked first (section 2.10), or no earlier pulse
+  since the last first set has found a surface, the window starts at
+  ws = ``WIN_START``.
+* Otherwise ws = max(0, q - ``WIN_OFFSET``), where q is the peak gate of
+  the latest pulse that found a surface.
+
+The window width is w = min(``WIN_WIDTH``, 128). The window holds the gates
+ws to we, with we = min(ws + w - 1, N - 1), and its length is
+L = we - ws + 1, or 0 when ws >= N or w = 0.
+
+A window with L < 3 finds no surface. Otherwise the peak gate q is the
+earliest gate from ws + 1 to we - 1 whose power is the largest there, so
+both neighbors of the peak lie inside the window.
+
+The offset index chooses one of four templates from the neighbors' powers.
+With D = P(q + 1) - P(q - 1) as a signed number, the index is the count of
+thresholds T0, T1 and T2 (``THRESHOLD0`` to ``THRESHOLD2``, signed Q1.15)
+for which D x 2^15 >= T x P(q). The thresholds are normally set in rising
+order, so that the index grows as the true peak lies further after q.
+
+A pulse that finds a surface becomes the latest such pulse for the window
+of the next one. A pulse that finds none leaves the tracking state as it
+was.
+
+2.8 Clutter subtractor
+----------------------
+
+For a pulse that finds a surface with ``SUBTRACT`` set, the 64 gates from
+q - 32 to q + 31 that lie inside the pulse are corrected. Gate g takes the
+template word t at template address 64 x index + (g - q + 32). With v the
+uncorrected value of the peak gate q:
+
+    c = rne(v x t, 15)   (complex product, each part kept to 18 bits)
+
+    g' = sat16(g - c)    (each of I and Q)
+
+All other gates, and all gates of a pulse with no surface or with
+``SUBTRACT`` clear, leave unchanged.
+
+2.9 Output packet
+-----------------
+
+Each pulse leaves as one packet: its N gates in order with ``m_axis_tuser``
+and ``m_axis_tlast`` low, then five record words with ``m_axis_tuser`` high
+and ``m_axis_tlast`` high on the fifth. The record words are given in the
+table below.
+
+====  =======  ============================================================
+Word  Bits     Content
+====  =======  ============================================================
+0     15:0     pulse number
+0     16       no surface found
+0     17       overrun
+0     18       input overflow
+0     19       saturation
+0     20       reset record (0 in a pulse record)
+0     31:21    zero
+1     15:0     peak gate q
+1     17:16    offset index
+1     31:18    zero
+2     31:0     peak value v (I in 15:0, Q in 31:16)
+3     31:0     peak power P(q)
+4     15:0     window start ws
+4     23:16    window length L
+4     31:24    zero
+====  =======  ============================================================
+
+With no surface found, words 1 to 3 are zero. The flags are defined below.
+
+=================  ==========================================================
+Flag               Set when
+=================  ==========================================================
+no surface found   the window length L is below 3
+overrun            a strobe was accepted after the pulse's first sample was
+                   accepted and before the pulse's first record word left
+input overflow     a sample of the pulse was dropped by a full FIFO, or the
+                   pulse was cut at 65,535 samples
+saturation         any ``sat16`` of the pulse saturated: in a butterfly, in
+                   the product pass or in the subtractor, for any position
+                   of any of its blocks
+=================  ==========================================================
+
+After every compute reset, one reset record leaves before any gate: a
+single word with bit 20 set and all other bits zero, with ``m_axis_tuser``
+and ``m_axis_tlast`` high. It closes a packet that the reset cut.
+
+2.10 Pulse configuration
+------------------------
+
+The configuration registers of the fabric domain form the shadow set. The
+shadow is copied to the compute domain after every change. A strobe
+(``pulse_strobe`` high for one ``clk`` cycle) that is accepted does the
+following.
+
+* The strobe count, a 16-bit counter cleared by a compute reset, is
+  incremented.
+* If ``ENABLE`` is set in the copied shadow, the copy becomes the pending
+  set, with the new strobe count as its pulse number. The first pending set
+  after a compute reset, and the first after a strobe with ``ENABLE``
+  clear, is marked first.
+* If ``ENABLE`` is clear, no pending set remains.
+
+A strobe is accepted while the compute domain is out of reset and the
+shadow has reached it after that reset. The shadow reaches the compute
+domain at most 40 ``clk`` cycles after ``rst_n`` rises, provided the
+fabric domain is out of reset.
+
+A configuration write takes effect for every strobe that is accepted
+200 ns or more after the write's data phase ends. For a strobe that comes
+sooner, either the old or the new value is used.
+
+A pulse takes the pending set when its first sample is accepted, and keeps
+it until its record has left, so every pulse is processed with exactly one
+configuration. The pending set is then empty until the next strobe. A
+first sample accepted three or more cycles after a strobe takes the set that
+the strobe made. One accepted in the same or one of the next two cycles
+takes either that set or the earlier one.
+
+2.11 Sample acceptance
+----------------------
+
+``s_axis_tready`` is high whenever the compute domain is out of reset. The
+framer never holds the DDC off, and each beat with ``s_axis_tvalid`` high
+and ``s_axis_tready`` high is taken by the framer's FIFO or dropped as the
+table below gives.
+
+=============================================  ===============================
+Beat                                           Outcome
+=============================================  ===============================
+tuser, a pending set exists, FIFO has room     a new pulse starts with this
+                                               sample and takes the set
+tuser, no pending set                          the pulse is dropped whole,
+                                               ``MISSED`` is set in
+                                               ``STATUS``
+tuser, FIFO full                               the pulse is dropped whole and
+                                               takes the set (its number is
+                                               skipped), ``OVERFLOW`` is set
+                                               in ``STATUS``
+tuser while a pulse is open                    the open pulse ends at its
+                                               last stored sample, then as
+                                               above
+no tuser, pulse open, FIFO has room            the sample is stored
+no tuser, pulse open, FIFO full                the sample is dropped; the
+                                               pulse's input-overflow flag
+                                               and ``OVERFLOW`` are set;
+                                               a tlast still ends the pulse
+tlast                                          the pulse ends after this
+                                               sample
+the 65,535th sample of a pulse                 the pulse ends there; later
+                                               samples up to the next tuser
+                                               are dropped and the pulse's
+                                               input-overflow flag is set
+no pulse open                                  the sample is dropped
+=============================================  ===============================
+
+A beat with tuser and tlast both set is a pulse of one sample. After a
+compute reset no pulse is open, so samples are dropped until a first sample
+that finds a pending set.
+
+2.12 Status
+-----------
+
+``STATUS`` holds three sticky flags and one live bit. ``OVERRUN`` is set by
+a strobe accepted while a pulse is in flight, that is, from its first
+sample's acceptance to its last record word's transfer. ``OVERFLOW`` and
+``MISSED`` follow section 2.11. ``COMPUTE_RESET`` reads 1 while the fabric
+domain sees the compute domain in reset. The sticky flags reach ``STATUS``
+within 40 ``hclk`` cycles of their event, and a fabric reset clears them.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The two clocks are asynchronous to each other.
+
+========  =======  ==================  ==============  =========================
+Clock     Port     Functional period   Shift period    Drives
+========  =======  ==================  ==============  =========================
+compute   ``clk``  7.30 ns (137 MHz)   40 ns (25 MHz)  framer, engine, locator,
+                                                       subtractor, all SRAMs
+fabric    ``hclk`` 10.0 ns (100 MHz)   40 ns (25 MHz)  AHB slave, registers
+========  =======  ==================  ==============  =========================
+
+Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) stop the
+framer, engine, locator and subtractor clocks while each unit is idle.
+Each SRAM's clock pin sits behind the same gate as the registers that
+capture its read data.
+
+3.2 Resets
+----------
+
+Both resets are active low and may be asserted at any time.
+
+``rst_n`` passes a two-stage synchronizer in the compute domain for both
+assertion and release. The compute registers therefore enter and leave
+reset on ``clk`` edges, two or three cycles after the port changes. No
+register that drives an SRAM enable or a clock-gate enable changes inside
+a macro's setup and hold window, so a reset never writes part of a word.
+
+``hresetn`` is released by the fabric on an ``hclk`` edge, as AHB requires,
+and is taken directly by the AHB slave and registers. It is timed as a
+synchronous input with the AHB budget. A write in the first cycle after
+``hresetn`` rises completes normally.
+
+Each domain sees the other's reset through a two-stage synchronizer.
+``scan_mode`` bypasses every reset synchronizer. SRAM contents are never
+reset, and neither are the address and data hold registers of the crossings
+and the SRAM ports.
+
+Each reset must be held low for at least 16 cycles of the slower clock
+(160 ns at the functional periods), with both clocks running. This covers
+the two synchronizer stages in each domain and one full handshake of the
+slower clock.
+
+3.3 Reset of one domain alone
+-----------------------------
+
+A compute reset, with the fabric running, does the following.
+
+* ``s_axis_tready`` and ``m_axis_tvalid`` are low from the third ``clk``
+  edge after ``rst_n`` falls until the third edge after it rises. A beat on
+  ``m_axis`` that was offered and not taken is withdrawn.
+* ``pulse_strobe`` is ignored, and every pulse in flight is lost. The pending
+  set and the strobe count are cleared.
+* The first output word after the reset is the reset record (section 2.9).
+* An AHB access to a memory window completes with an ERROR response while
+  ``STATUS.COMPUTE_RESET`` is 1. An access in flight when the reset comes
+  also ends with ERROR; a write then either completes with its own address
+  and data or is not done.
+* Register accesses continue normally.
+
+A fabric reset, with the compute domain running, does the following.
+
+* Registers return to their reset values, and the shadow is copied again,
+  so later strobes find ``ENABLE`` clear until software sets it.
+* Pulses in flight finish with the configuration that they carry, and the
+  pending set is kept.
+* A memory write in flight either completes with its own address and data
+  or is not done.
+
+3.4 Modes
+---------
+
+========  ============  ==========  ==========================================
+Mode      ``scan_mode`` ``scan_en`` Use
+========  ============  ==========  ==========================================
+func      0             0           normal operation
+shift     1             1           scan shift at 25 MHz in both domains
+========  ============  ==========  ==========================================
+
+Full scan uses eight chains stitched by placement, seven in the compute
+domain and one in the fabric domain. No chain crosses a clock, and none ends
+on a synchronizer's first stage.
+
+3.5 Crossings
+-------------
+
+Every signal between the domains crosses through one of the schemes below.
+
+==============================  =============================================
+Crossing                        Scheme
+==============================  =============================================
+``rst_n`` to compute            reset synchronizer, assertion and release
+compute reset to fabric         two-stage synchronizer
+``hresetn`` to compute          two-stage synchronizer
+shadow to compute               held data behind a four-phase handshake
+memory request to compute       held address and data behind a four-phase
+                                handshake
+memory response to fabric       held data behind the same handshake
+status events to fabric         held flags behind a four-phase handshake
+==============================  =============================================
+
+Each handshake side returns to idle when either domain is in reset, and
+starts a new transfer only when both of its signals are low, so that a
+request is neither repeated nor lost across a reset.
+
+4 Performance
+=============
+
+4.1 Block and pulse budget
+--------------------------
+
+One block with one butterfly takes the cycles given below.
+
+==========================================================  ==========
+Pass                                                        Cycles
+==========================================================  ==========
+forward stage 0 (input buffer, both ports)                  128
+forward stages 1 to 7                                       896
+replica product                                             256
+inverse stages 0 to 7                                       1,024
+gate read-out not hidden behind the next block              64
+pass changes and start-up                                   32
+total, against 2,600                                        2,400
+==========================================================  ==========
+
+A 1,024-gate pulse has six blocks. With samples offered every cycle and
+``m_axis_tready`` always high, it takes about
+192 + 6 x 2,400 + 250 = 14,850 cycles from its first sample to its last
+output word, against 16,000 (117 us at 137 MHz, inside a 250 us PRI). The
+budget is stated for that case. At one sample in 13 cycles the same pulse
+takes about 17,500 cycles, paced by its input. The surface release
+(section 5.4) can add up to 126 cycles to one block of a pulse.
+
+4.2 Input FIFO
+--------------
+
+The framer holds a FIFO of 16 samples. A DDC that ignores
+``s_axis_tready`` and sends at most one sample in 13 cycles loses no sample
+while every pause of ``m_axis_tready`` lasts 200 cycles or less.
+
+4.3 Latency bounds
+------------------
+
+=========================================  ========  =========
+Path                                       Planned   Bound
+=========================================  ========  =========
+butterfly, SRAM read to SRAM write         9         10 cycles
+surface loop, last window gate accepted    12        13 cycles
+by the locator to the first corrected
+gate at ``m_axis``
+=========================================  ========  =========
+
+5 Structure
+===========
+
+5.1 Units
+---------
+
+=====================  =====================================================
+Module                 Content
+=====================  =====================================================
+``harlech_pcp``        top: units, SRAM wrappers, reset synchronizers
+``pcp_ahb_slave``      AHB-Lite protocol, registers, memory window requests
+``pcp_config_cdc``     shadow copy to the compute domain
+``pcp_memory_cdc``     memory window requests and responses
+``pcp_status_cdc``     sticky status events to the fabric domain
+``pcp_pulse_control``  strobe, strobe count, pending set, flight count
+``pcp_framer``         FIFO, pulse acceptance, input buffer writes
+``pcp_engine``         pass sequencer, address generation, read-out
+``pcp_butterfly``      butterfly pipeline
+``pcp_complex_mult``   complex multiplier with operand registers
+``pcp_twiddle_rom``    twiddle table (generated)
+``pcp_locator``        power, window, peak and offset index
+``pcp_subtractor``     gate buffer read-out, correction, record
+=====================  =====================================================
+
+5.2 Memories
+------------
+
+=====================  =================================  ==================
+Instance               Macro                              Use
+=====================  =================================  ==================
+``u_input_buffer``     RM_IHPSG13_2P_256x32_c2_bm_bist    A framer write and
+                                                          first-pass read,
+                                                          B first-pass read
+``u_work_bank0``       RM_IHPSG13_2P_256x32_c2_bm_bist    A read, B write
+``u_work_bank1``       RM_IHPSG13_2P_256x32_c2_bm_bist    A read, B write
+``u_gate_buffer``      RM_IHPSG13_2P_256x32_c2_bm_bist    A locator write,
+                                                          B subtractor read
+``u_replica``          RM_IHPSG13_1P_256x64_c2_bm_bist    product read,
+                                                          AHB access
+``u_template``         RM_IHPSG13_1P_256x32_c2_bm_bist    subtractor read,
+                                                          AHB access
+=====================  =================================  ==================
+
+The input buffer is a circular store. During forward stage 0 the framer may
+write any position that the stage has already read, and its write takes
+port A ahead of the stage's read in that cycle. The work bank of position i
+is the parity of the eight bits of i, so the two operands of every butterfly
+lie in different banks and each bank sees one read and one write a cycle.
+The product pass and the engine's read of the replica take priority over AHB
+accesses to the replica, and the subtractor's template reads take priority
+over AHB accesses to the template memory.
+
+5.3 Engine
+----------
+
+Passes issue in natural butterfly order and follow each other without a
+drain. With a pipeline of at most 64 stages, no pass reads a word before
+the previous pass has written it: in forward stage s + 1, the first read of
+a word written by stage s comes at least 64 butterflies after its write was
+issued, and the same holds between the inverse stages and across the
+product pass. An assertion in the engine checks every read against the
+outstanding writes.
+
+The gates of a block are read out in gate order to the locator, one a
+cycle, from position 64. The next block's forward stage 0 may overlap this
+read-out. An interlock lets stage 0 issue butterfly n only when the
+read-out has read position n + 128, so no word is written before it has
+been read.
+
+The butterfly pipeline has nine stages from the SRAM read to the SRAM
+write: read issue, data capture at the bank edge, operand transport, sum
+and difference, halve with rounding, three multiplier stages, and rounding,
+saturation and write issue. The product pass uses the same stages and
+passes the bin through the sum stage. The pipeline runs with valid bits
+rather than a shared stall enable.
+
+The top parameter ``BUTTERFLIES`` sets one or two butterflies. With two,
+the engine has four work banks and each pass takes half the cycles.
+
+5.4 Locator and subtractor
+--------------------------
+
+Every gate is written to the gate buffer, a 256-word circular store. The
+subtractor reads the head of the buffer and sends it on ``m_axis``. Gates
+are held from 32 gates before the window. While the window is open, a held
+gate more than 32 gates before the running peak is released uncorrected,
+because the peak only moves later. The locator holds the last window gate
+until those releases are done, so at the decision the head of the buffer is
+the first gate to correct. At most 128 + 32 + 16 gates are held, so the
+buffer never blocks the gate that ends a window. The read-out stalls gate
+by gate while ``m_axis_tready`` is low.

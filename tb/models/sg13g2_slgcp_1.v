@@ -1,0 +1,21 @@
+// ---------------------------------------------------------------------------
+// sg13g2_slgcp_1.v   Behavioural clock gate for RTL simulation
+// ---------------------------------------------------------------------------
+
+module sg13g2_slgcp_1 (
+  output wire GCLK,
+  input  wire GATE,
+  input  wire CLK,
+  input  wire SCE
+);
+
+  reg enable_latch;
+
+  always_latch begin
+    if (!CLK)
+      enable_latch = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
