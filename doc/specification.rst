@@ -79,20 +79,24 @@ and i + h with a twiddle W:
 Step                  Operation
 ====================  ==========================================================
 sum, difference       s = a + b, d = a - b (17 bits, each of I and Q)
-halve                 if the stage halves: s = rne(s, 1), d = rne(d, 1);
-                      otherwise s = sat16(s), d = sat16(d)
+halve                 if the stage halves: s = sat16(rne(s, 1)),
+                      d = sat16(rne(d, 1)); otherwise s = sat16(s),
+                      d = sat16(d)
 twiddle product       p = d x W, as a complex product of 33-bit parts
 round                 d' = sat16(rne(p, 15)) for each of I and Q
 write                 position i takes s, position i + h takes d'
 ====================  ==========================================================
 
-Halving never saturates, because the halved sum of two 16-bit values fits
-in 16 bits.
+A halved sum never saturates, but a halved difference can: 32,767 less
+-32,768 halves to 32,768, which saturates to 32,767.
 
 The twiddle is W(k) = cos(2 pi k / 256) - j sin(2 pi k / 256) in the
-forward transform and its conjugate in the inverse. Each part is
-``sat16(round(32768 x value))`` with ordinary rounding of the real value,
-so W(0) = 32,767 + j0. The twiddle table holds k = 0 to 127.
+forward transform and cos(2 pi k / 256) + j sin(2 pi k / 256) in the
+inverse, for k = 0 to 127. Each part is ``sat16(round(32768 x value))``
+with ordinary rounding of the real value. So W(0) = 32,767 + j0 in both,
+and W(64) is 0 - j32,768 in the forward transform and 0 + j32,767 in the
+inverse. The product with W(0) is formed like any other, so it scales the
+difference by 32,767/32,768.
 
 The forward transform is decimation in frequency. Stage s (0 to 7) has the
 span h = 128 / 2^s. Butterfly n (0 to 127, issued in that order) works on
@@ -133,9 +137,9 @@ The locator computes the power P(g) = I^2 + Q^2 of each gate as an unsigned
 
 The window is placed before the pulse's first gate arrives.
 
-* If the pulse's set is marked first (section 2.10), or no earlier pulse
-  since the last first set has found a surface, the window starts at
-  ws = ``WIN_START``.
+* If the pulse's set is marked first (section 2.10), or no pulse since the
+  last pulse with a first set (that one included) has found a surface, the
+  window starts at ws = ``WIN_START``.
 * Otherwise ws = max(0, q - ``WIN_OFFSET``), where q is the peak gate of
   the latest pulse that found a surface.
 
@@ -230,9 +234,9 @@ following.
 * The strobe count, a 16-bit counter cleared by a compute reset, is
   incremented.
 * If ``ENABLE`` is set in the copied shadow, the copy becomes the pending
-  set, with the new strobe count as its pulse number. The first pending set
-  after a compute reset, and the first after a strobe with ``ENABLE``
-  clear, is marked first.
+  set, with the new strobe count as its pulse number.
+* The first set that a pulse takes after a compute reset, or after a
+  strobe with ``ENABLE`` clear, is marked first.
 * If ``ENABLE`` is clear, no pending set remains.
 
 A strobe is accepted while the compute domain is out of reset and the
@@ -549,3 +553,53 @@ until those releases are done, so at the decision the head of the buffer is
 the first gate to correct. At most 128 + 32 + 16 gates are held, so the
 buffer never blocks the gate that ends a window. The read-out stalls gate
 by gate while ``m_axis_tready`` is low.
+
+6 Physical design
+=================
+
+6.1 Targets
+-----------
+
+The physical targets are given below, at the slow corner (1.08 V, 125 C)
+with 5% OCV, and hold also at the fast corner (1.32 V, -40 C).
+
+===============================  ============================================
+Item                             Target
+===============================  ============================================
+compute clock                    7.30 ns, uncertainty 220 ps setup, 50 ps hold
+fabric clock                     10.0 ns, uncertainty 300 ps setup, 50 ps hold
+scan shift                       40 ns in both domains
+sample input and strobe          input delay 2.9 ns
+gate output                      output delay 3.3 ns
+AHB-Lite                         input and output delay 5.5 ns
+outline                          rectangle, aspect at most 1.4, 56% starting
+                                 utilization
+routing layers                   Metal1 to Metal5 and TopMetal1
+static IR drop                   at most 2% on each rail
+===============================  ============================================
+
+6.2 Derived margins
+-------------------
+
+The time left inside the block for each port path, after the outside
+delay and the setup uncertainty, is given below.
+
+==================  =======  =========  ============  ==========
+Interface           Period   Outside    Uncertainty   Inside
+==================  =======  =========  ============  ==========
+samples, strobe     7.30 ns  2.9 ns     0.22 ns       4.18 ns
+gates               7.30 ns  3.3 ns     0.22 ns       3.78 ns
+AHB-Lite            10.0 ns  5.5 ns     0.30 ns       4.20 ns
+==================  =======  =========  ============  ==========
+
+An AHB path from an input port through logic to an output port would need
+11 ns of outside delay in a 10 ns cycle, so every AHB output is driven from
+a register.
+
+The SRAM read data comes 5.15 to 5.40 ns after the macro's clock at the
+slow corner. With the 5% late derate (5.67 ns), 220 ps of uncertainty and
+about 0.2 ns of setup at the capture register, about 1.2 ns is left for the
+wire, so each read port is captured by a register beside the macro and
+nothing else. The macros' inputs need 0.3 to 1.0 ns of hold at the slow
+corner, so each SRAM clock pin is clocked about 0.5 ns ahead of the
+registers that drive and capture it, which adds the same to the read path.
