@@ -1,0 +1,168 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst   Faults found in the plan and their fixes
+.. ---------------------------------------------------------------------------
+
+=================================
+Harlech-PCP design review
+=================================
+
+1 Scope
+=======
+
+The plan was reviewed before any design work, against the requirements
+alone, by reviewers with no part in it. Each worked concrete cases through
+the plan and reported only faults that a failing case shows. A second
+reading of the plan later added the cases of section 3. The specification
+carries every fix.
+
+2 Findings of the first review
+==============================
+
+The findings are listed below with the test or run that covers each. Bench
+runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The inverse was planned as decimation in time on a pipeline that
+       computes decimation in frequency. A single bin X[1] = 1 came back
+       wrong from inverse stage 3 on.
+     - serious
+     - Both transforms use the butterfly (a + b), (a - b)W. The inverse
+       runs spans 1 to 128 on the bit-reversed spectrum with the twiddle
+       index span x bitrev(group).
+     - model check against float64 FFTs; every bench run bit-exact;
+       butterfly latency script
+   * - 2
+     - The surface loop was measured to the first held gate, which is never
+       corrected. A 160-gate window at 500 with the peak at 580 sent the
+       first corrected gate 92 cycles after the last window gate.
+     - serious
+     - Held gates more than 32 before the running peak are released while
+       the window is open, and the last window gate waits for them. Window
+       width at most 128.
+     - surface loop script; bench runs on window placement
+   * - 3
+     - A synchronizer on ``hresetn`` held the AHB slave in reset for two
+       cycles in which transfers already complete, and a strobe just after
+       ``rst_n`` was lost.
+     - serious
+     - The AHB slave takes ``hresetn`` directly. The specification states
+       when strobes are accepted after ``rst_n``.
+     - bench: access in the first cycle after each reset
+   * - 4
+     - A pulse whose last block had fewer than 192 new samples never
+       started that block, and a pulse shorter than the window never closed.
+     - serious
+     - ``s_axis_tlast`` makes a block ready. A window ends at the pulse's
+       last gate. Under three gates gives no surface.
+     - bench: short, odd-length and one-sample pulses, clipped windows
+   * - 5
+     - A compute reset in mid-pulse left the output packet without
+       ``tlast``, and the rest of the pulse joined the next packet.
+     - serious
+     - One reset record with ``tuser`` and ``tlast`` leaves after every
+       compute reset. The framer drops samples until a first sample.
+     - bench: compute reset alone in mid-traffic
+   * - 6
+     - A strobe during processing changed the configuration under a 3,000
+       gate pulse at a cycle no model could match.
+     - serious
+     - The strobe fills a pending set that a pulse takes at its first
+       sample and carries to its record.
+     - bench: strobe with a configuration change during a long pulse
+   * - 7
+     - Output back-pressure held the framer off through the first pass. A
+       275-cycle ``m_axis_tready`` pause, or input at one sample in 11
+       cycles, lost samples with no flag.
+     - serious
+     - The framer writes positions that stage 0 has read, ahead of it. A
+       16-word FIFO, an input-overflow flag and a stated pause limit.
+     - bench: input at one sample in 13 cycles, with pauses and with an
+       overflow
+   * - 8
+     - A fabric reset in the cycle after a memory write request let the
+       compute side write the reset address and data.
+     - minor
+     - Crossing and SRAM port hold registers have no reset.
+     - bench: each reset swept over a memory write, then read-back
+   * - 9
+     - SRAM inputs need up to 1.0 ns of hold at the slow corner, so with
+       balanced clocks every SRAM input pin failed hold.
+     - minor
+     - SRAM clock pins about 0.5 ns ahead of their registers.
+     - routed timing at both corners (open until the clock tree is built)
+   * - 10
+     - The SRAM read slack was quoted without the capture register's setup,
+       and a capture register on another clock gate loses more to skew.
+     - minor
+     - Read slack quoted as about 1.2 ns. Each SRAM clock pin shares its
+       capture registers' clock gate.
+     - placed timing at the slow corner on every SRAM read path
+   * - 11
+     - The middle macro row was 1,547 um wide, forcing an aspect of 1.43 or
+       55% utilization.
+     - minor
+     - Replica and work bank 0 in the south row, input buffer and work
+       bank 1 in the middle. The widest row is 1,487 um.
+     - floorplan check in CI
+   * - 12
+     - The 14,850-cycle pulse budget holds only with input every cycle.
+     - minor
+     - The budget is stated for input offered every cycle.
+     - bench workload (``FIGURE pulse_cycles``)
+   * - 13
+     - The first corrected gate left at 13 cycles with no margin, and a
+       template access lost to AHB made it 14.
+     - minor
+     - Covered by finding 2. Template reads take priority over AHB.
+     - surface loop script with AHB traffic to the template memory
+
+3 Cases of the second reading
+=============================
+
+The cases below came from a second reading of the plan. Each held for the
+plan and is fixed in the specification and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - ``rst_n`` falling just before a ``clk`` edge cleared a replica write
+       enable asynchronously inside the macro's setup window, so a word
+       could be written in part. A clock-gate enable could also glitch.
+     - serious
+     - The compute reset passes its synchronizer on assertion as well as
+       release, so every compute register enters reset on a ``clk`` edge.
+     - bench: compute reset swept over a replica write, then read-back;
+       ``rst_n`` is timed to the synchronizer only
+   * - 15
+     - A dropped sample that carried ``s_axis_tlast`` left the last block
+       unready, so the pulse and its record never left.
+     - serious
+     - A dropped tlast still ends the pulse. A dropped first sample drops
+       the whole pulse and flags it.
+     - bench: overflow with a dropped tlast and a dropped first sample
+   * - 16
+     - A pulse could start before the configuration written before its
+       strobe had crossed to the compute domain, and a strobe lost in a
+       compute reset let the next pulse run with a stale set.
+     - serious
+     - A configuration write counts for strobes 200 ns after it. Strobes
+       are ignored until the shadow has crossed after a compute reset, and
+       samples are dropped until a first sample that finds a pending set.
+     - bench: strobe in a compute reset; configuration written 200 ns
+       before a strobe

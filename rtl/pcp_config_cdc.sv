@@ -1,0 +1,101 @@
+// ---------------------------------------------------------------------------
+// pcp_config_cdc.sv   Shadow set copy to the compute domain
+// ---------------------------------------------------------------------------
+
+module pcp_config_cdc
+  import pcp_pkg::*;
+(
+  // Fabric side
+  input  logic    hclk,
+  input  logic    hresetn,
+  input  logic    compute_in_reset,
+  input  shadow_t fabric_shadow,
+  input  logic    shadow_changed,
+
+  // Compute side
+  input  logic    clk,
+  input  logic    rst_sync_n,
+  input  logic    fabric_in_reset,
+  output shadow_t shadow,
+  output logic    shadow_valid
+);
+
+  logic    dirty;
+  logic    ready;
+  logic    unused_complete;
+  logic    start;
+  logic    abort;
+  logic    request;
+  logic    acknowledge;
+  logic    capture;
+  shadow_t held_shadow;
+
+  // ===========================================================================
+  // Fabric side
+  // ===========================================================================
+
+  // A copy is owed after every change and after either reset. A change in
+  // the cycle that starts a copy keeps the flag, because the copy then
+  // holds the old value.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      dirty <= 1'b1;
+    end else if (shadow_changed || compute_in_reset || abort) begin
+      dirty <= 1'b1;
+    end else if (start) begin
+      dirty <= 1'b0;
+    end
+  end
+
+  assign start = dirty && ready;
+
+  always_ff @(posedge hclk) begin
+    if (start) begin
+      held_shadow <= fabric_shadow;
+    end
+  end
+
+  pcp_handshake_source u_source (
+    .clk             (hclk),
+    .rst_n           (hresetn),
+    .remote_in_reset (compute_in_reset),
+    .start           (start),
+    .acknowledge     (acknowledge),
+    .request         (request),
+    .ready           (ready),
+    .complete        (unused_complete),
+    .abort           (abort)
+  );
+
+  // ===========================================================================
+  // Compute side
+  // ===========================================================================
+
+  pcp_handshake_destination u_destination (
+    .clk             (clk),
+    .rst_n           (rst_sync_n),
+    .remote_in_reset (fabric_in_reset),
+    .request         (request),
+    .done            (1'b1),
+    .acknowledge     (acknowledge),
+    .capture         (capture)
+  );
+
+  // Copy, cleared to the reset values while the fabric is in reset
+  always_ff @(posedge clk) begin
+    if (fabric_in_reset) begin
+      shadow <= '0;
+    end else if (capture) begin
+      shadow <= held_shadow;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      shadow_valid <= 1'b0;
+    end else if (capture) begin
+      shadow_valid <= 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,13 @@
+// ---------------------------------------------------------------------------
+// lint.vlt   Verilator waivers for the whole-design lint
+// ---------------------------------------------------------------------------
+
+`verilator_config
+
+// Kit SRAM models are read, not linted
+lint_off -file "*/sg13g2_sram/verilog/*"
+
+// Each domain's reset is also the data input of the synchronizer that
+// shows it to the other domain
+lint_off -rule SYNCASYNCNET -file "*rtl/harlech_pcp.sv" -match "*rst_sync_n*"
+lint_off -rule SYNCASYNCNET -file "*rtl/harlech_pcp.sv" -match "*hresetn*"
