@@ -19,7 +19,7 @@ Port                   Dir    Bits   Clock   Use
 ``rst_n``              in     1      async   compute reset, west
 ``s_axis_tdata``       in     32     clk     sample, I in 15:0, Q in 31:16
 ``s_axis_tvalid``      in     1      clk     sample valid
-``s_axis_tready``      out    1      clk     high while out of reset
+``s_axis_tready``      out    1      clk     sample ready
 ``s_axis_tuser``       in     1      clk     first sample of a pulse
 ``s_axis_tlast``       in     1      clk     last sample of a pulse
 ``pulse_strobe``       in     1      clk     one cycle at each PRI start
@@ -58,8 +58,8 @@ input reaches an AHB output through logic alone.
 Both streams follow AXI4-Stream. A beat is transferred on a ``clk`` edge
 with valid and ready high. ``m_axis`` keeps a beat and its data until it
 is taken, except at a compute reset, which withdraws it (specification,
-section 3.3). The input stream is never held off while the compute domain
-is out of reset (specification, section 2.11).
+section 3.3). The input stream is held off only with ``CTRL.HOLD_OFF`` set
+(specification, section 2.11).
 
 3 AHB-Lite slave
 ================
@@ -103,7 +103,8 @@ response. Every register resets to 0 except ``ID``.
 Address  Name            Type  Fields
 =======  ==============  ====  ================================================
 0x000    ``ID``          RO    31:0 0x5043_5001
-0x004    ``CTRL``        RW    0 ``ENABLE``, 1 ``SUBTRACT``, 2 ``REPLICA_SEL``
+0x004    ``CTRL``        RW    0 ``ENABLE``, 1 ``SUBTRACT``, 2 ``REPLICA_SEL``,
+                               3 ``HOLD_OFF``
 0x008    ``IFFT_MASK``   RW    7:0 halving of inverse stage 0 to 7
 0x00C    ``WIN_START``   RW    15:0 window start of a first pulse
 0x010    ``WIN_OFFSET``  RW    15:0 window start before the last peak

@@ -258,10 +258,19 @@ takes either that set or the earlier one.
 2.11 Sample acceptance
 ----------------------
 
-``s_axis_tready`` is high whenever the compute domain is out of reset. The
-framer never holds the DDC off, and each beat with ``s_axis_tvalid`` high
-and ``s_axis_tready`` high is taken by the framer's FIFO or dropped as the
-table below gives.
+``CTRL.HOLD_OFF`` selects how the framer meets a DDC that sends faster than
+the engine can take samples.
+
+* With ``HOLD_OFF`` clear, ``s_axis_tready`` is high whenever the compute
+  domain is out of reset, so a DDC without back-pressure is never refused,
+  and samples that find the FIFO full are dropped and flagged.
+* With ``HOLD_OFF`` set, ``s_axis_tready`` is low while the FIFO could not
+  take one more sample, or while every entry of the framer's four-pulse
+  table is in use. No sample is then dropped for room.
+
+The framer reads ``HOLD_OFF`` from the copied shadow directly, not through
+a pulse's set. Each beat with ``s_axis_tvalid`` and ``s_axis_tready`` high
+is taken by the FIFO or dropped as the table below gives.
 
 =============================================  ===============================
 Beat                                           Outcome
@@ -271,7 +280,7 @@ tuser, a pending set exists, FIFO has room     a new pulse starts with this
 tuser, no pending set                          the pulse is dropped whole,
                                                ``MISSED`` is set in
                                                ``STATUS``
-tuser, FIFO full                               the pulse is dropped whole and
+tuser, FIFO or pulse table full                the pulse is dropped whole and
                                                takes the set (its number is
                                                skipped), ``OVERFLOW`` is set
                                                in ``STATUS``
@@ -435,8 +444,8 @@ pass changes and start-up                                   32
 total, against 2,600                                        2,400
 ==========================================================  ==========
 
-A 1,024-gate pulse has six blocks. With samples offered every cycle and
-``m_axis_tready`` always high, it takes about
+A 1,024-gate pulse has six blocks. With samples offered every cycle under
+``HOLD_OFF`` and ``m_axis_tready`` always high, it takes about
 192 + 6 x 2,400 + 250 = 14,850 cycles from its first sample to its last
 output word, against 16,000 (117 us at 137 MHz, inside a 250 us PRI). The
 budget is stated for that case. At one sample in 13 cycles the same pulse
@@ -446,9 +455,11 @@ takes about 17,500 cycles, paced by its input. The surface release
 4.2 Input FIFO
 --------------
 
-The framer holds a FIFO of 16 samples. A DDC that ignores
-``s_axis_tready`` and sends at most one sample in 13 cycles loses no sample
-while every pause of ``m_axis_tready`` lasts 200 cycles or less.
+The framer holds a FIFO of 16 samples. With ``HOLD_OFF`` clear, a DDC that
+ignores ``s_axis_tready`` and sends at most one sample in 13 cycles loses no
+sample while every pause of ``m_axis_tready`` lasts 200 cycles or less. The
+engine takes at most one sample in about 12.4 cycles on average, so a faster
+DDC without back-pressure overflows the 256-word input buffer.
 
 4.3 Latency bounds
 ------------------

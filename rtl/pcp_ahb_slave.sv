@@ -80,6 +80,7 @@ module pcp_ahb_slave
   logic        enable;
   logic        subtract;
   logic        replica_select;
+  logic        hold_off;
   logic [7:0]  ifft_mask;
   logic [15:0] window_start;
   logic [15:0] window_offset;
@@ -203,6 +204,7 @@ module pcp_ahb_slave
       enable         <= 1'b0;
       subtract       <= 1'b0;
       replica_select <= 1'b0;
+      hold_off       <= 1'b0;
       ifft_mask      <= '0;
       window_start   <= '0;
       window_offset  <= '0;
@@ -216,6 +218,7 @@ module pcp_ahb_slave
           enable         <= hwdata[0];
           subtract       <= hwdata[1];
           replica_select <= hwdata[2];
+          hold_off       <= hwdata[3];
         end
         INDEX_IFFT_MASK:  ifft_mask     <= hwdata[7:0];
         INDEX_WIN_START:  window_start  <= hwdata[15:0];
@@ -245,7 +248,7 @@ module pcp_ahb_slave
     register_read_data = '0;
     case (index)
       INDEX_ID:         register_read_data = ID_VALUE;
-      INDEX_CTRL:       register_read_data[2:0]  = {replica_select, subtract, enable};
+      INDEX_CTRL:       register_read_data[3:0]  = {hold_off, replica_select, subtract, enable};
       INDEX_IFFT_MASK:  register_read_data[7:0]  = ifft_mask;
       INDEX_WIN_START:  register_read_data[15:0] = window_start;
       INDEX_WIN_OFFSET: register_read_data[15:0] = window_offset;
@@ -262,6 +265,7 @@ module pcp_ahb_slave
   assign fabric_shadow.enable         = enable;
   assign fabric_shadow.replica_select = replica_select;
   assign fabric_shadow.subtract       = subtract;
+  assign fabric_shadow.hold_off       = hold_off;
   assign fabric_shadow.ifft_mask      = ifft_mask;
   assign fabric_shadow.window_start   = window_start;
   assign fabric_shadow.window_offset  = window_offset;

@@ -9,6 +9,7 @@ package pcp_pkg;
     logic        enable;
     logic        replica_select;
     logic        subtract;
+    logic        hold_off;
     logic [7:0]  ifft_mask;
     logic [15:0] window_start;
     logic [15:0] window_offset;

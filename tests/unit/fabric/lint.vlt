@@ -11,3 +11,4 @@ lint_off -file "*/sg13g2_sram/verilog/*"
 // shows it to the other domain
 lint_off -rule SYNCASYNCNET -file "*rtl/harlech_pcp.sv" -match "*rst_sync_n*"
 lint_off -rule SYNCASYNCNET -file "*rtl/harlech_pcp.sv" -match "*hresetn*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/pcp_pulse_control.sv" -match "*shadow*"
