@@ -383,7 +383,7 @@ REPLICA_BASE       = 0x800
 ADDRESS_LIMIT      = 0x1000
 
 REGISTER_FIELDS = {
-    ADDRESS_CTRL:       ("ctrl",          0x0000_0007),
+    ADDRESS_CTRL:       ("ctrl",          0x0000_000F),
     ADDRESS_IFFT_MASK:  ("ifft_mask",     0x0000_00FF),
     ADDRESS_WIN_START:  ("window_start",  0x0000_FFFF),
     ADDRESS_WIN_OFFSET: ("window_offset", 0x0000_FFFF),
@@ -396,6 +396,7 @@ REGISTER_FIELDS = {
 CTRL_ENABLE      = 0x1
 CTRL_SUBTRACT    = 0x2
 CTRL_REPLICA_SEL = 0x4
+CTRL_HOLD_OFF    = 0x8
 
 PULSE_SAMPLE_LIMIT = 65535
 BLOCK_NEW          = 192
