@@ -1,0 +1,118 @@
+# ---------------------------------------------------------------------------
+# Makefile   Synthesis and physical flow of harlech_pcp
+# ---------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# Each OpenROAD run takes THREADS cores, so runs never overlap
+.NOTPARALLEL:
+
+FLOW_DIR    ?= build/flow
+RTL_LIST    ?= rtl/files.f
+BUTTERFLIES ?= 1
+THREADS     ?= 8
+YOSYS       ?= yosys
+OPENROAD    ?= openroad
+MODES       ?= func shift
+
+export FLOW_DIR RTL_LIST BUTTERFLIES THREADS
+
+rtl_files   = $(shell cat $(RTL_LIST) 2>/dev/null)
+flow_common = flow/settings.tcl flow/setup.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
+summary     = ^(outline|macros|keep-outs|pins|scan|place|supplies|constraints|timing|floorplan check):
+
+.PHONY: place ci-flow timing check-floorplan clean-flow FORCE
+place:
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's inputs and its settings, and is
+# rewritten only when they change, so a stage reruns on a change of content
+# and not on a newer time alone
+define stamp
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@{ echo '$(2)'; sha256sum $(1); } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# $(1) command, $(2) log name
+define run_logged
+	@echo "$(2): running, log in $(FLOW_DIR)/logs/$(2).log"
+	@$(1) > $(FLOW_DIR)/logs/$(2).log 2>&1 || { tail -n 30 $(FLOW_DIR)/logs/$(2).log; echo "$(2): failed"; exit 1; }
+	@grep -E '$(summary)' $(FLOW_DIR)/logs/$(2).log || true
+endef
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+$(FLOW_DIR)/synth.stamp: $(RTL_LIST) $(rtl_files) flow/synth.tcl flow/settings.tcl FORCE
+	$(call stamp,$(RTL_LIST) $(rtl_files) flow/synth.tcl flow/settings.tcl,BUTTERFLIES=$(BUTTERFLIES))
+
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp
+	$(call run_logged,$(YOSYS) -c flow/synth.tcl,synth)
+
+$(FLOW_DIR)/reports/synth_stat.json: $(FLOW_DIR)/synth.v
+
+.PHONY: synth
+synth: $(FLOW_DIR)/synth.v
+
+# ---------------------------------------------------------------------------
+# OpenROAD stages
+# ---------------------------------------------------------------------------
+
+# $(1) stage, $(2) checkpoint that it reads, $(3) further inputs
+define openroad_stage
+$(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(2) flow/$(1).tcl $(flow_common) $(3) FORCE
+	$$(call stamp,$(FLOW_DIR)/$(2) flow/$(1).tcl $(flow_common) $(3))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
+	$$(call run_logged,$(OPENROAD) -no_init -no_splash -exit flow/$(1).tcl,$(1))
+
+.PHONY: $(1)
+$(1): $(FLOW_DIR)/$(1).odb
+endef
+
+$(eval $(call openroad_stage,floorplan,synth.v,$(FLOW_DIR)/reports/synth_stat.json))
+$(eval $(call openroad_stage,scan,floorplan.odb))
+$(eval $(call openroad_stage,pdn,scan.odb))
+$(eval $(call openroad_stage,global_place,pdn.odb,flow/scan_stitch.tcl))
+$(eval $(call openroad_stage,detail_place,global_place.odb))
+
+# ---------------------------------------------------------------------------
+# Timing reports
+# ---------------------------------------------------------------------------
+
+# $(1) stage, $(2) mode
+define timing_report
+$(FLOW_DIR)/reports/$(1).$(2).stamp: $(FLOW_DIR)/$(1).odb flow/report_timing.tcl $(flow_common) FORCE
+	$$(call stamp,$(FLOW_DIR)/$(1).odb flow/report_timing.tcl $(flow_common))
+
+$(FLOW_DIR)/reports/$(1).$(2).timing.rpt: $(FLOW_DIR)/reports/$(1).$(2).stamp
+	$$(call run_logged,STAGE=$(1) MODE=$(2) $(OPENROAD) -no_init -no_splash -exit flow/report_timing.tcl,$(1).$(2).timing)
+endef
+
+$(foreach mode,$(MODES),$(eval $(call timing_report,detail_place,$(mode))))
+
+timing: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/detail_place.$(mode).timing.rpt)
+
+place: detail_place timing
+
+# ---------------------------------------------------------------------------
+# Checks and CI
+# ---------------------------------------------------------------------------
+
+CHECK_DB ?= $(FLOW_DIR)/detail_place.odb
+
+check-floorplan: $(CHECK_DB)
+	$(call run_logged,CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -exit scripts/floorplan_check.tcl,floorplan_check)
+
+ci-flow: detail_place check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

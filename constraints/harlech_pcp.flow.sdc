@@ -1,0 +1,15 @@
+# ---------------------------------------------------------------------------
+# harlech_pcp.flow.sdc   Functional clocks with the scan controls left free
+# ---------------------------------------------------------------------------
+
+set clk_period  7.30
+set hclk_period 10.0
+
+create_clock -name clk  -period $clk_period  [get_ports clk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+
+# The flow sets no case analysis on scan_en and scan_mode. Under a constant,
+# repair leaves the scan enable net unbuffered and hold repair never sees the
+# shift paths; both modes are timed at the functional periods instead
+
+source [file join [file dirname [info script]] harlech_pcp.common.sdc]
