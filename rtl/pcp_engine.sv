@@ -955,9 +955,9 @@ module pcp_engine
     end
   end
 
-  assert property (@(posedge engine_clk) !read_hazard);
-  assert property (@(posedge engine_clk) !fetch_hazard);
-  assert property (@(posedge engine_clk) !interlock_hazard);
-  assert property (@(posedge engine_clk) !(fetch_issue & bank_issue));
+  assert property (@(posedge engine_clk) disable iff (!rst_sync_n) !read_hazard);
+  assert property (@(posedge engine_clk) disable iff (!rst_sync_n) !fetch_hazard);
+  assert property (@(posedge engine_clk) disable iff (!rst_sync_n) !interlock_hazard);
+  assert property (@(posedge engine_clk) disable iff (!rst_sync_n) !(fetch_issue & bank_issue));
 
 endmodule

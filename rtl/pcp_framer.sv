@@ -496,11 +496,11 @@ module pcp_framer
   // ---------------------------------------------------------------------------
 
   // Every pulse is closed before the next first sample leaves the FIFO
-  assert property (@(posedge framer_clk)
+  assert property (@(posedge framer_clk) disable iff (!rst_sync_n)
                    !(head_valid & head_start & output_open & ~block_full & ~close_pending));
-  assert property (@(posedge framer_clk)
+  assert property (@(posedge framer_clk) disable iff (!rst_sync_n)
                    !(head_sample & ~output_open));
-  assert property (@(posedge framer_clk)
+  assert property (@(posedge framer_clk) disable iff (!rst_sync_n)
                    !(close_pending & ~block_full & ~head_sample & (block_new == 8'd0)));
 
 endmodule
