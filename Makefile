@@ -116,3 +116,32 @@ ci-flow: detail_place check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+SIGNOFF       ?= signoff
+SIGNOFF_CORES ?= 8
+PYTHON        ?= python3
+
+.PHONY: ci ci-function ci-models ci-units ci-checks ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/harlech_pcp.toml -j $(SIGNOFF_CORES) --out build/signoff/ci-function --only lock,design,bench,coverage,mutants
+
+ci-models:
+	$(PYTHON) model/check_float.py
+	$(PYTHON) model/gen_twiddle_rom.py --check
+	$(PYTHON) model/gen_cases.py --check
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/harlech_pcp.toml -j $(SIGNOFF_CORES) --out build/signoff/ci-early --early $(FLOW_DIR)/detail_place.odb
+
+ci-units:
+	bash tests/unit/fabric/lint.sh 1
+	bash tests/unit/fabric/run.sh
+	bash tests/unit/surface/run.sh
+	bash tests/unit/engine/run.sh 1
+
+ci: ci-models ci-function ci-units ci-checks ci-early

@@ -1200,11 +1200,25 @@ def main(arguments):
     parser = argparse.ArgumentParser(prog="gen_cases.py")
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
+    parser.add_argument("--check", action="store_true",
+                        help="compare the cases with the committed files and write nothing")
     parser.add_argument("names", nargs="*", help=f"cases to write, default all: {' '.join(CASES)}")
     options = parser.parse_args(arguments)
     for name in options.names:
         if name not in CASES:
             parser.error(f"unknown case {name}")
+
+    if options.check:
+        stale = []
+        for name in options.names or CASES:
+            path = os.path.join(options.out, f"{name}.hex")
+            committed = open(path).read() if os.path.exists(path) else None
+            if committed != CASES[name]().text():
+                stale.append(path)
+        for path in stale:
+            print(f"{path}: differs from the model's case")
+        print(f"cases: {len(options.names or CASES) - len(stale)} current, {len(stale)} stale")
+        return 1 if stale else 0
 
     os.makedirs(options.out, exist_ok=True)
     for name in options.names or CASES:
