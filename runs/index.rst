@@ -1,0 +1,56 @@
+.. ---------------------------------------------------------------------------
+.. index.rst   Table of flow runs
+.. ---------------------------------------------------------------------------
+
+=================================
+Harlech-PCP runs
+=================================
+
+Every run that decided something is listed below, newest last. Timing is
+at the slow corner (1.08 V, 125 C) with 5% OCV unless a column says
+otherwise. WNS and TNS are setup figures in the ``func`` mode, and hold is
+the worst hold slack. Each run has a short record in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth-b1
+     - 87e99dc
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 45,598 cells, 0.667 mm2
+     - trial_netlist.rst
+   * - synth-b2
+     - 87e99dc
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 58,304 cells, 0.839 mm2
+     - trial_netlist.rst
+   * - place-1
+     - 87e99dc
+     - detailed placement
+     - +0.099
+     - 0.000
+     - -0.641
+     - --
+     - --
+     - die 2.202 mm2
+     - trial_netlist.rst
