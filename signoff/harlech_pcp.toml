@@ -6,9 +6,12 @@ include  = "signoff/harlech_pcp.limits.toml"
 design   = "design.json"
 patience = 4
 
+[vars]
+database = "build/flow/final.odb"
+
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
+odb   = "$database"
 gds   = "build/flow/final.gds"
 
 # ---------------------------------------------------------------------------
@@ -58,3 +61,55 @@ reason = "scan chains are stitched by placement in the flow; the RTL ties the ch
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_cdc.u_destination.acknowledge", "u_config_cdc.u_source.request",
+          "u_memory_cdc.u_destination.acknowledge", "u_memory_cdc.u_source.request",
+          "u_status_cdc.u_destination.acknowledge", "u_status_cdc.u_source.request"]
+reason = "four-phase handshake levels, each taken by a two-stage synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.first_stage"]
+modes  = ["func"]
+reason = "the compute reset port is asserted and released through the compute reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_fabric_reset_sync.first_stage"]
+modes  = ["func"]
+reason = "the compute domain sees the fabric reset through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "the fabric domain sees the compute reset through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.held_shadow"]
+reason = "the shadow copy is held in the fabric domain and loaded in the compute domain only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_memory_cdc.held_replica", "u_memory_cdc.held_write", "u_memory_cdc.held_address",
+          "u_memory_cdc.held_write_data"]
+reason = "the memory request is held in the fabric domain and used in the compute domain only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_memory_cdc.response_valid", "u_memory_cdc.response_data"]
+reason = "the memory response is held in the compute domain and read by the AHB slave only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_cdc.held"]
+reason = "the status events are held in the compute domain and taken by the fabric only on the synchronized request"
