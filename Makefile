@@ -144,4 +144,10 @@ ci-units:
 	bash tests/unit/surface/run.sh
 	bash tests/unit/engine/run.sh 1
 
+ci-checks: ci-flow
+	bash scripts/check_butterfly_latency.sh
+	bash scripts/check_surface_loop.sh
+	bash scripts/check_reset_x.sh
+	bash scripts/check_scan_shift.sh --db $(FLOW_DIR)/detail_place.odb
+
 ci: ci-models ci-function ci-units ci-checks ci-early

@@ -43,8 +43,8 @@ Port                   Dir    Bits   Clock   Use
 ``scan_en``            in     1      both    scan shift enable, south
 ``scan_mode``          in     1      both    test mode, bypasses reset
                                              synchronizers
-``scan_in``            in     8      both    chain inputs, 7:1 on clk,
-                                             0 on hclk
+``scan_in``            in     8      both    chain inputs, 6:0 on clk,
+                                             7 on hclk
 ``scan_out``           out    8      both    chain outputs
 =====================  =====  =====  ======  =================================
 

@@ -54,8 +54,11 @@ module pcp_handshake_source (
           end
         end
         REQUEST: begin
-          if (remote_in_reset || acknowledge_sync) begin
-            state   <= remote_in_reset ? IDLE : RELEASE;
+          if (remote_in_reset) begin
+            state   <= IDLE;
+            request <= 1'b0;
+          end else if (acknowledge_sync) begin
+            state   <= RELEASE;
             request <= 1'b0;
           end
         end

@@ -477,7 +477,7 @@ module fabric_tb;
   logic [11:0] register_address [9] = '{ADDRESS_CTRL, ADDRESS_IFFT_MASK, ADDRESS_WIN_START,
                                         ADDRESS_WIN_OFFSET, ADDRESS_WIN_WIDTH, ADDRESS_THRESHOLD0,
                                         ADDRESS_THRESHOLD1, ADDRESS_THRESHOLD2, ADDRESS_STATUS};
-  logic [31:0] register_mask    [9] = '{32'h7, 32'hFF, 32'hFFFF, 32'hFFFF, 32'hFF, 32'hFFFF,
+  logic [31:0] register_mask    [9] = '{32'hF, 32'hFF, 32'hFFFF, 32'hFFFF, 32'hFF, 32'hFFFF,
                                         32'hFFFF, 32'hFFFF, 32'h0};
 
   task automatic test_registers();
