@@ -26,9 +26,13 @@ Op    Name     Argument and data
                200 ns after a configuration write, 2 given at the fourth clk
                edge after rst_n rises and ignored
 4     SAMPLE   0 tuser, 1 tlast, 2 the pulse starts no packet, 3 offered in
-               the cycle after the sample before it; data is the sample
+               the cycle after the sample before it, 4 the sample is
+               offered 27:8 times, with tuser, no packet and bit 3 on the
+               first and tlast on the last; data is the sample
 5     EXPECT   0 tuser, 1 tlast, 2 a run of up to data gates of unknown
-               length, 3 data not compared; data is the m_axis word
+               length, 3 data not compared, 4 the run has exactly data
+               gates, 5 every gate of the run is zero; data is the m_axis
+               word
 6     MASK     data is the compare mask of the next READ or EXPECT
 7     WAIT     0 counts hclk instead of clk cycles; data is the count
 8     SYNC     0 all samples sent, 1 all output words seen, 2 at most data
@@ -47,13 +51,16 @@ Op    Name     Argument and data
 ====  =======  =============================================================
 
 Scenes are done inside the bench: 1 reset in each cycle of memory-window
-transfers, 2 reset in each cycle of configuration copies (data selects the
-resets: 1 rst_n, 2 hresetn, 4 both), 4 access in the first cycle after
-hresetn rises (data is a memory address it writes), 5 memory access in the
-first cycle after rst_n rises (data is the address, count the repetitions),
-6 random activity before the first reset (data is the cycles), 7 the
-workload figures (flag marks the start of the window), 8 rst_n asserted
-data - 8 cycles from the transfer of the last output word expected.
+transfers, with count further writes cut by hresetn in finer steps, 2 reset
+in each cycle of configuration copies (data selects the resets: 1 rst_n,
+2 hresetn, 4 both), 4 access in the first cycle after hresetn rises (data is
+a memory address it writes), 5 memory access in the first cycle after rst_n
+rises (data is the address, count the repetitions), 6 random activity
+before the first reset (data is the cycles), 7 the workload figures (flag
+marks the start of the window), 8 rst_n asserted data - 8 cycles from the
+transfer of the last output word expected, 9 hresetn asserted across the
+transfer of a MISSED event to STATUS in data steps, each followed by a
+MISSED event that must arrive. Scene 9 needs no pending set.
 
 In the first record word of a pulse the bench sets the overrun and input
 overflow bits itself from the strobes, samples and gates that it saw.
@@ -111,6 +118,7 @@ SCENE_COMPUTE_FIRST = 5
 SCENE_RANDOM_START  = 6
 SCENE_FIGURES       = 7
 SCENE_PACKET_END    = 8
+SCENE_STATUS_CUT    = 9
 
 RESET_BOTH_KINDS = 7
 
@@ -138,6 +146,8 @@ STATUS_STICKY        = 0x007
 
 # hclk cycles that cover the delivery of a sticky status flag
 STATUS_WAIT = 60
+
+PULSE_SAMPLE_LIMIT = model.PULSE_SAMPLE_LIMIT
 
 
 def template_address(index):
@@ -301,6 +311,27 @@ class Case:
         note += f"peak {surface['peak']} index {surface['index']}" if surface["found"] else "no surface"
         note += ", saturated" if detail["saturated"] else ""
         self.pulses.append((name, len(samples), note))
+        return words
+
+    def repeated_pulse(self, sample, count, name):
+        """One sample value offered count times as a pulse of zero gates.
+
+        The gates are checked as one run of exact length, so that pulses
+        beyond the case's word limit stay short in the case file.
+        """
+        sample = int(sample) & 0xFFFF_FFFF
+        self.emit(OP_SAMPLE, 0x3 | (1 << 4) | (count << 8), sample)
+        words = self.model.pulse([sample] * count)
+        assert words, f"{name}: no pending set"
+        gates = words[:-5]
+        assert all(data == 0 for data, _, _ in gates), f"{name}: gates are not all zero"
+        self.emit(OP_EXPECT, (1 << 2) | (1 << 4) | (1 << 5), len(gates))
+        for data, tuser, tlast in words[-5:]:
+            self.expect(data, tuser, tlast)
+        detail = self.model.last_detail
+        note = f"number {detail['config']['pulse_number']}, {len(gates)} gates of zero"
+        note += ", input overflow" if words[-5][0] & model.RECORD_INPUT_OVERFLOW else ""
+        self.pulses.append((name, count, note))
         return words
 
     # Timing and control
@@ -633,6 +664,14 @@ def case_stream():
                closed=False)
     case.strobe()
     case.pulse(radar_a.echo(case.rng, 50, 5, radar_a.amplitude(9000, 0x03), clouds=1), "S14")
+
+    # A pulse of 65,536 samples ends at its 65,535th, and its last sample,
+    # which carries tlast, is dropped
+    case.configure(ENABLE | HOLD_OFF, mask=0x00, window_offset=20, window_width=0,
+                   thresholds=radar_a.thresholds)
+    case.strobe()
+    words = case.repeated_pulse(0, PULSE_SAMPLE_LIMIT + 1, "S15")
+    assert words[-5][0] & model.RECORD_INPUT_OVERFLOW, "S15 is not cut"
 
     case.sync(outputs=True)
     case.end()
@@ -1075,6 +1114,13 @@ def case_reset_fabric():
     case.strobe()
     case.pulse(radar_a.echo(case.rng, 150, 15, radar_a.amplitude(9000, 0x03), clouds=2), "B4")
     case.sync(outputs=True)
+
+    # hresetn across the transfer of a status event, with no pending set
+    assert case.model.pending is None, "a pending set would start the scene's pulses"
+    case.scene(SCENE_STATUS_CUT, 20)
+    case.model.fabric_reset()
+    for register in CONFIG_ADDRESSES:
+        case.read(register)
     case.end()
     return case
 
@@ -1122,7 +1168,7 @@ def case_reset_sweep():
     case.sync(outputs=True, settled=True)
 
     # Resets across memory-window transfers and configuration copies
-    case.scene(SCENE_MEMORY_SWEEP, RESET_BOTH_KINDS)
+    case.scene(SCENE_MEMORY_SWEEP, RESET_BOTH_KINDS, count=40)
     case.scene(SCENE_CONFIG_SWEEP, RESET_BOTH_KINDS)
     case.reset(compute=True, fabric=True)
     case.sync(outputs=True, settled=True)

@@ -31,6 +31,7 @@ module harlech_pcp_tb;
   localparam int SCENE_RANDOM_START  = 6;
   localparam int SCENE_FIGURES       = 7;
   localparam int SCENE_PACKET_END    = 8;
+  localparam int SCENE_STATUS_CUT    = 9;
 
   localparam int CASE_WORDS = 1 << 17;
 
@@ -44,10 +45,13 @@ module harlech_pcp_tb;
   localparam logic [11:0] ADDRESS_LAST_REG  = 12'h020;
   localparam logic [11:0] ADDRESS_STATUS    = 12'h024;
   localparam logic [11:0] MEMORY_BASE       = 12'h400;
+  localparam logic [11:0] TEMPLATE_FIRST    = 12'h400;
+  localparam logic [11:0] REPLICA_FIRST     = 12'h800;
   localparam logic [31:0] ID_VALUE          = 32'h5043_5001;
   localparam logic [31:0] RESET_RECORD      = 32'h0010_0000;
 
   localparam int  CTRL_HOLD_OFF        = 3;
+  localparam int  STATUS_MISSED        = 2;
   localparam int  STATUS_COMPUTE_RESET = 8;
 
   localparam int  RECORD_OVERRUN       = 17;
@@ -302,6 +306,8 @@ module harlech_pcp_tb;
     bit          tlast;
     bit          run;
     int          run_limit;
+    bit          run_exact;
+    bit          run_zero;
   } expect_t;
 
   expect_t expects[$];
@@ -495,11 +501,15 @@ module harlech_pcp_tb;
         run_count++;
         if (run_count > expects[0].run_limit)
           fail($sformatf("gate run longer than %0d", expects[0].run_limit));
+        if (expects[0].run_zero && data !== 32'd0)
+          fail($sformatf("gate %0d of a run: %08h, expected 0", run_count - 1, data));
         count_gate(tlast);
         return;
       end
       if (run_count == 0)
         fail("gate run empty");
+      if (expects[0].run_exact && run_count != expects[0].run_limit)
+        fail($sformatf("gate run of %0d, expected %0d", run_count, expects[0].run_limit));
       void'(expects.pop_front());
       run_count = 0;
       if (expects.size() == 0) begin
@@ -1070,11 +1080,18 @@ module harlech_pcp_tb;
 
   longint sync_limit = 400000;
 
+  // Each wait fails after sync_limit cycles without progress
   task automatic wait_inputs_sent();
     longint start;
+    int     left;
     start = clk_cycle;
+    left  = inputs.size();
     while (inputs.size() > 0) begin
       @(posedge clk);
+      if (inputs.size() != left) begin
+        start = clk_cycle;
+        left  = inputs.size();
+      end
       if (clk_cycle - start > sync_limit) begin
         fail($sformatf("%0d input items not sent", inputs.size()));
         finish_run();
@@ -1086,9 +1103,15 @@ module harlech_pcp_tb;
 
   task automatic wait_outputs(input int outstanding);
     longint start;
+    longint seen;
     start = clk_cycle;
+    seen  = words_out;
     while (expects.size() > outstanding) begin
       @(posedge clk);
+      if (words_out != seen) begin
+        start = clk_cycle;
+        seen  = words_out;
+      end
       if (clk_cycle - start > sync_limit) begin
         fail($sformatf("%0d output words not seen (after %0d words)", expects.size(), words_out));
         finish_run();
@@ -1129,6 +1152,8 @@ module harlech_pcp_tb;
     item.tlast     = tlast;
     item.run       = 1'b0;
     item.run_limit = 0;
+    item.run_exact = 1'b0;
+    item.run_zero  = 1'b0;
     expects.push_back(item);
   endtask
 
@@ -1166,77 +1191,114 @@ module harlech_pcp_tb;
   // Scene: reset in each cycle of a memory-window transfer
   // -------------------------------------------------------------------------
 
-  task automatic scene_memory_sweep(input int kinds);
+  // Word 0 of each memory is checked after every cut access, because an
+  // access that lost its held address would land on address 0. The words
+  // are restored afterwards, since the case may use them.
+  logic [31:0] canary_values [3];
+  logic [31:0] canary_saved [3];
+  logic [11:0] canary_addresses [3] = '{TEMPLATE_FIRST, REPLICA_FIRST, REPLICA_FIRST | 12'h004};
+
+  task automatic write_canaries();
     ahb_result_t result;
-    int          checked;
+    foreach (canary_addresses[i]) begin
+      ahb_single(1'b0, canary_addresses[i], 0, RESPONSE_OKAY, 1'b0, MEMORY_WAITS, result);
+      canary_saved[i]  = result.data;
+      canary_values[i] = $urandom;
+      ahb_single(1'b1, canary_addresses[i], canary_values[i], RESPONSE_OKAY, 1'b0, MEMORY_WAITS, result);
+    end
+  endtask
+
+  task automatic restore_canaries();
+    ahb_result_t result;
+    foreach (canary_addresses[i])
+      ahb_single(1'b1, canary_addresses[i], canary_saved[i], RESPONSE_OKAY, 1'b0, MEMORY_WAITS, result);
+  endtask
+
+  task automatic check_canaries(input logic [11:0] address, input real offset);
+    ahb_result_t result;
+    foreach (canary_addresses[i]) begin
+      ahb_single(1'b0, canary_addresses[i], 0, RESPONSE_OKAY, 1'b0, MEMORY_WAITS, result);
+      if (result.data !== canary_values[i])
+        fail($sformatf("memory word 0x%03h is %08h, expected %08h, after an access to 0x%03h cut %0.2f ns after its address phase",
+                       canary_addresses[i], result.data, canary_values[i], address, offset));
+    end
+  endtask
+
+  task automatic memory_cut(input bit is_read, input bit replica, input bit compute, input bit fabric,
+                            input real offset);
+    ahb_result_t result;
+    ahb_result_t transfer;
+    logic [11:0] address;
+    logic [11:0] partner;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] partner_value;
+
+    address   = replica ? (12'h804 | 12'((1 + $urandom % 255) << 3)) : (12'h400 | 12'((1 + $urandom % 255) << 2));
+    partner   = address ^ 12'h004;
+    old_value = $urandom;
+    new_value = ~old_value;
+
+    ahb_single(1'b1, address, old_value, RESPONSE_OKAY, 1'b0, MEMORY_WAITS, result);
+    if (replica) begin
+      ahb_single(1'b0, partner, 0, RESPONSE_OKAY, 1'b0, MEMORY_WAITS, result);
+      partner_value = result.data;
+    end
+
+    ahb_items.delete();
+    ahb_items.push_back(ahb_item(!is_read, address, is_read ? old_value : new_value, RESPONSE_EITHER));
+    ahb_items[0].wait_limit = 400;
+    fork
+      ahb_execute();
+      begin
+        @(ahb_address_event);
+        #(offset);
+        apply_reset(compute, fabric, RESET_MINIMUM_NS);
+        if (compute)
+          push_expect(RESET_RECORD, 1'b1, 1'b1);
+      end
+    join
+    transfer = ahb_results[0];
+
+    wait_compute_settled();
+    ahb_single(1'b0, address, 0, RESPONSE_OKAY, 1'b0, MEMORY_WAITS, result);
+    if (is_read) begin
+      if (result.data !== old_value)
+        fail($sformatf("memory word 0x%03h changed by a read cut by a reset", address));
+    end else if (transfer.done && !transfer.error) begin
+      if (result.data !== new_value)
+        fail($sformatf("memory write 0x%03h answered OKAY but not done (%08h)", address, result.data));
+    end else if (result.data !== old_value && result.data !== new_value) begin
+      fail($sformatf("memory word 0x%03h is %08h after a write cut by a reset, old %08h new %08h",
+                     address, result.data, old_value, new_value));
+    end
+    if (replica) begin
+      ahb_single(1'b0, partner, partner_value, RESPONSE_OKAY, 1'b1, MEMORY_WAITS, result);
+    end
+    check_canaries(address, offset);
+    wait_outputs(0);
+  endtask
+
+  task automatic scene_memory_sweep(input int kinds, input int fine_steps);
+    int checked;
     checked = 0;
+    write_canaries();
 
     for (int kind = 1; kind <= 3; kind++) begin
       if (!kinds[kind - 1])
         continue;
       for (int step = 0; step < 40; step++) begin
-        logic [11:0] address;
-        logic [11:0] partner;
-        logic [31:0] old_value;
-        logic [31:0] new_value;
-        logic [31:0] partner_value;
-        bit          is_read;
-        bit          replica;
-        bit          compute;
-        bit          fabric;
-        real         offset;
-        ahb_result_t transfer;
-
-        is_read   = step[0];
-        replica   = step[1];
-        compute   = kind[0];
-        fabric    = kind[1];
-        offset    = step * 3.37;
-        address   = replica ? (12'h804 | 12'(($urandom % 256) << 3)) : (12'h400 | 12'(($urandom % 256) << 2));
-        partner   = address ^ 12'h004;
-        old_value = $urandom;
-        new_value = ~old_value;
-
-        ahb_single(1'b1, address, old_value, RESPONSE_OKAY, 1'b0, MEMORY_WAITS, result);
-        if (replica) begin
-          ahb_single(1'b0, partner, 0, RESPONSE_OKAY, 1'b0, MEMORY_WAITS, result);
-          partner_value = result.data;
-        end
-
-        ahb_items.delete();
-        ahb_items.push_back(ahb_item(!is_read, address, is_read ? old_value : new_value, RESPONSE_EITHER));
-        ahb_items[0].wait_limit = 400;
-        fork
-          ahb_execute();
-          begin
-            @(ahb_address_event);
-            #(offset);
-            apply_reset(compute, fabric, RESET_MINIMUM_NS);
-            if (compute)
-              push_expect(RESET_RECORD, 1'b1, 1'b1);
-          end
-        join
-        transfer = ahb_results[0];
-
-        wait_compute_settled();
-        ahb_single(1'b0, address, 0, RESPONSE_OKAY, 1'b0, MEMORY_WAITS, result);
-        if (is_read) begin
-          if (result.data !== old_value)
-            fail($sformatf("memory word 0x%03h changed by a read cut by a reset", address));
-        end else if (transfer.done && !transfer.error) begin
-          if (result.data !== new_value)
-            fail($sformatf("memory write 0x%03h answered OKAY but not done (%08h)", address, result.data));
-        end else if (result.data !== old_value && result.data !== new_value) begin
-          fail($sformatf("memory word 0x%03h is %08h after a write cut by a reset, old %08h new %08h",
-                         address, result.data, old_value, new_value));
-        end
-        if (replica) begin
-          ahb_single(1'b0, partner, partner_value, RESPONSE_OKAY, 1'b1, MEMORY_WAITS, result);
-        end
-        wait_outputs(0);
+        memory_cut(step[0], step[1], kind[0], kind[1], step * 3.37);
         checked++;
       end
     end
+
+    // Writes cut by hresetn alone, in finer steps around the request
+    for (int step = 0; step < fine_steps; step++) begin
+      memory_cut(1'b0, step[0], 1'b0, 1'b1, 6.0 + step * 0.7);
+      checked++;
+    end
+    restore_canaries();
     $display("memory sweep: %0d resets across memory-window transfers", checked);
   endtask
 
@@ -1474,6 +1536,43 @@ module harlech_pcp_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Scene: fabric reset across the transfer of a status event
+  // -------------------------------------------------------------------------
+
+  // Each step raises MISSED with a first sample that finds no pending set,
+  // asserts hresetn a little later each time, and then checks that a
+  // second MISSED event still reaches STATUS.
+  task automatic scene_status_cut(input int steps);
+    ahb_result_t result;
+    real         offset;
+
+    for (int step = 0; step < steps; step++) begin
+      offset = step * 2.9;
+      push_input(32'h0, 1'b1, 1'b1, 1'b1);
+      wait (inputs.size() == 0);
+      @(posedge clk);
+      #(offset);
+      apply_reset(1'b0, 1'b1, RESET_MINIMUM_NS);
+
+      // An event from before the reset has arrived or is lost by now
+      repeat (STATUS_CYCLES + 20) @(posedge hclk);
+      ahb_single(1'b1, ADDRESS_STATUS, 32'h7, RESPONSE_OKAY, 1'b0, MEMORY_WAITS, result);
+      ahb_single(1'b0, ADDRESS_STATUS, 0, RESPONSE_OKAY, 1'b0, MEMORY_WAITS, result);
+      if (result.data[2:0] !== 3'b000)
+        fail($sformatf("STATUS is %08h after its sticky flags were cleared", result.data));
+
+      push_input(32'h0, 1'b1, 1'b1, 1'b1);
+      wait_inputs_sent();
+      repeat (STATUS_CYCLES + 20) @(posedge hclk);
+      ahb_single(1'b0, ADDRESS_STATUS, 0, RESPONSE_OKAY, 1'b0, MEMORY_WAITS, result);
+      if (result.data[2:0] !== 3'(1 << STATUS_MISSED))
+        fail($sformatf("STATUS is %08h, expected MISSED alone, after hresetn fell %0.1f ns after a missed first sample",
+                       result.data, offset));
+    end
+    $display("status cut: %0d fabric resets across status transfers", steps);
+  endtask
+
+  // -------------------------------------------------------------------------
   // Scene: random activity before the first reset
   // -------------------------------------------------------------------------
 
@@ -1530,7 +1629,7 @@ module harlech_pcp_tb;
   logic [63:0] case_words [CASE_WORDS];
   string       test_name  = "workload";
   int          seed       = 1;
-  real         timeout_us = 4000.0;
+  real         timeout_us = 12000.0;
 
   initial begin : watchdog
     real limit;
@@ -1620,8 +1719,17 @@ module harlech_pcp_tb;
         OP_STROBE:
           push_strobe(argument[0], argument[1], argument[2]);
 
-        OP_SAMPLE:
-          push_input(data, argument[0], argument[1], argument[2], argument[3]);
+        OP_SAMPLE: begin
+          if (argument[4]) begin
+            int count;
+            count = int'(argument[27:8]);
+            for (int i = 0; i < count; i++)
+              push_input(data, argument[0] && i == 0, argument[1] && i == count - 1,
+                         argument[2] && i == 0, argument[3] && i == 0);
+          end else begin
+            push_input(data, argument[0], argument[1], argument[2], argument[3]);
+          end
+        end
 
         OP_EXPECT: begin
           expect_t item;
@@ -1631,6 +1739,8 @@ module harlech_pcp_tb;
           item.tlast     = argument[1];
           item.run       = argument[2];
           item.run_limit = data;
+          item.run_exact = argument[4];
+          item.run_zero  = argument[5];
           expects.push_back(item);
           next_mask = '1;
         end
@@ -1702,12 +1812,13 @@ module harlech_pcp_tb;
 
         OP_SCENE: begin
           case (argument[7:0])
-            SCENE_MEMORY_SWEEP:  scene_memory_sweep(data);
+            SCENE_MEMORY_SWEEP:  scene_memory_sweep(data, int'(argument[27:16]));
             SCENE_CONFIG_SWEEP:  scene_config_sweep(data);
             SCENE_FABRIC_FIRST:  scene_fabric_first(data[11:0]);
             SCENE_COMPUTE_FIRST: scene_compute_first(data[11:0], int'(argument[27:16]));
             SCENE_RANDOM_START:  scene_random_start(data);
             SCENE_PACKET_END:    scene_packet_end(int'(data) - 8);
+            SCENE_STATUS_CUT:    scene_status_cut(data);
             SCENE_FIGURES: begin
               if (argument[8]) begin
                 figure_start_time = $realtime;
