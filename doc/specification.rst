@@ -614,3 +614,65 @@ wire, so each read port is captured by a register beside the macro and
 nothing else. The macros' inputs need 0.3 to 1.0 ns of hold at the slow
 corner, so each SRAM clock pin is clocked about 0.5 ns ahead of the
 registers that drive and capture it, which adds the same to the read path.
+
+6.3 Floorplan
+-------------
+
+The macros stand in three rows with their pin edges toward two logic bands,
+as given below. Band A between the south and middle rows holds the framer
+at its west end and the butterfly between the two work banks. Band B under
+the north row holds the AHB slave, registers and crossings in the west,
+the locator in the middle, and the subtractor and output registers in the
+east. Gates and the replica's AHB path cross the middle row through its
+60 um channel.
+
+=============  ================================  ===========  ============
+Row            Macros, west to east              Orientation  Pins face
+=============  ================================  ===========  ============
+south edge     replica, work bank 0              MX           north
+middle         input buffer, channel, work       R0           south
+               bank 1
+north edge     template, gate buffer             R0           south
+=============  ================================  ===========  ============
+
+The south row needs a core at least 1,537.3 um wide. The core area is the
+synthesized cell area plus the macro area at 56% utilization, and the
+outline derived from the first synthesis is given below.
+
+=====================  ===============================
+Item                   Value
+=====================  ===============================
+logic cells            45,598 (0.667 mm2)
+macros                 6 (0.528 mm2)
+core                   1,537.44 x 1,391.04 um
+die                    1,557.60 x 1,413.72 um (2.202 mm2)
+aspect                 1.105
+utilization            55.9%
+=====================  ===============================
+
+Each macro has a 10 um halo, soft blockages keep the channel mouths clear,
+and placement density is held near 40% in the bands. Pins sit on the edge
+of their interface: samples, strobe, ``clk`` and ``rst_n`` on the west,
+gates on the east, AHB-Lite, ``hclk`` and ``hresetn`` on the north, and scan
+on the south.
+
+6.4 Power grid
+--------------
+
+The grid has Metal1 rails under the rows and TopMetal1 stripes (2.2 um wide
+at a 75.6 um pitch), which are the block's supply pins. Metal5 stripes
+(2.0 um at a 15 um pitch) cross each SRAM's Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) and meet the TopMetal1 stripes. TopMetal2 is
+left to the chip grid, whose straps cross the TopMetal1 pins. Static IR
+drop is judged with those crossings as the only sources, at most 2% on
+each rail.
+
+6.5 Clock tree and scan
+-----------------------
+
+The clock tree keeps the IHP fanout limit of 8 and hangs each SRAM clock
+pin on the register tree about 0.5 ns ahead of the registers that drive
+and capture it. Full scan replaces every flop with its scan twin before the
+power grid is built, and eight chains are stitched by placement: chains 0
+to 6 on ``clk`` (768 to 772 flops each) and chain 7 on ``hclk`` (320
+flops). No chain crosses a clock or ends on a synchronizer's first stage.
