@@ -18,4 +18,4 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   tests/unit/fabric/fabric_tb.sv > "$build/build.log"
 
 "$build/fabric_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 | tee "$build/run_$seed.log"
-tail -n 1 "$build/run_$seed.log" | grep -q "FABRIC PASS"
+grep -q "^FABRIC PASS" "$build/run_$seed.log" && ! grep -q "^FABRIC FAIL" "$build/run_$seed.log"
