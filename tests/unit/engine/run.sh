@@ -38,7 +38,7 @@ for butterflies in 1 2; do
   verilator --lint-only -Wall -DFUNCTIONAL -GBUTTERFLIES="$butterflies" --top-module pcp_engine \
     tests/unit/engine/lint.vlt "${sources[@]:0:10}" "${sources[@]:10:4}"
 done
-verilator --lint-only -Wall --top-module pcp_framer \
+verilator --lint-only -Wall --top-module pcp_framer tests/unit/engine/lint.vlt \
   rtl/pcp_pkg.sv rtl/pcp_clock_gate.sv rtl/pcp_framer.sv tb/models/sg13g2_slgcp_1.v
 
 runs=(
