@@ -22,9 +22,9 @@ export FLOW_DIR RTL_LIST BUTTERFLIES THREADS
 
 rtl_files   = $(shell cat $(RTL_LIST) 2>/dev/null)
 flow_common = flow/settings.tcl flow/setup.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
-summary     = ^(outline|macros|keep-outs|pins|scan|place|supplies|constraints|timing|floorplan check):
+summary     = ^(outline|macros|keep-outs|pins|scan|place|supplies|constraints|timing|clocks|route|views|gds|sources|floorplan check):
 
-.PHONY: place ci-flow timing check-floorplan clean-flow FORCE
+.PHONY: place route gds views final ci-flow timing check-floorplan clean-flow FORCE
 place:
 
 # ---------------------------------------------------------------------------
@@ -84,24 +84,100 @@ $(eval $(call openroad_stage,pdn,scan.odb))
 $(eval $(call openroad_stage,global_place,pdn.odb,flow/scan_stitch.tcl))
 $(eval $(call openroad_stage,detail_place,global_place.odb))
 
+$(eval $(call openroad_stage,cts,detail_place.odb,flow/clock_arrivals.tcl))
+$(eval $(call openroad_stage,global_route,cts.odb,flow/clock_arrivals.tcl))
+
+# Detailed routing ends in the final database and DEF rather than in a
+# checkpoint of its own name
+$(FLOW_DIR)/detail_route.stamp: $(FLOW_DIR)/global_route.odb flow/detail_route.tcl $(flow_common) FORCE
+	$(call stamp,$(FLOW_DIR)/global_route.odb flow/detail_route.tcl $(flow_common))
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/detail_route.stamp
+	$(call run_logged,$(OPENROAD) -no_init -no_splash -exit flow/detail_route.tcl,detail_route)
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
+
+.PHONY: detail_route
+detail_route: $(FLOW_DIR)/final.odb
+
+# ---------------------------------------------------------------------------
+# GDS, views and supply sources
+# ---------------------------------------------------------------------------
+
+KLAYOUT     ?= klayout
+VIEWS_DIR    = $(FLOW_DIR)/views
+VIEW_CORNERS = slow fast
+view_inputs  = $(FLOW_DIR)/final.odb flow/views.tcl $(flow_common)
+
+$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.def flow/stream_gds.py FORCE
+	$(call stamp,$(FLOW_DIR)/final.def flow/stream_gds.py)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp
+	$(call run_logged,$(KLAYOUT) -zz -r flow/stream_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@,gds)
+
+$(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/final.gds flow/layout_image.py
+	$(call run_logged,$(KLAYOUT) -zz -r flow/layout_image.py -rd input_file=$< -rd image_file=$@,layout_image)
+
+$(FLOW_DIR)/reports/global_route.png: $(FLOW_DIR)/global_route.odb flow/layout_image.py
+	$(call run_logged,$(KLAYOUT) -zz -r flow/layout_image.py -rd input_file=$(FLOW_DIR)/global_route.def -rd image_file=$@,global_route_image)
+
+# The netlists, abstract and SDC come from one session, and the SPEF and
+# Liberty of each corner from a session with that corner alone
+$(FLOW_DIR)/views.netlist.stamp: $(view_inputs) FORCE
+	$(call stamp,$(view_inputs),VIEW=netlist)
+
+$(VIEWS_DIR)/harlech_pcp.lef: $(FLOW_DIR)/views.netlist.stamp
+	$(call run_logged,VIEW=netlist $(OPENROAD) -no_init -no_splash -exit flow/views.tcl,views.netlist)
+
+# $(1) corner
+define corner_views
+$(FLOW_DIR)/views.$(1).stamp: $(view_inputs) FORCE
+	$$(call stamp,$(view_inputs),VIEW=$(1))
+
+$(VIEWS_DIR)/harlech_pcp.$(1).lib: $(FLOW_DIR)/views.$(1).stamp
+	$$(call run_logged,VIEW=$(1) $(OPENROAD) -no_init -no_splash -exit flow/views.tcl,views.$(1))
+
+$(VIEWS_DIR)/harlech_pcp.$(1).spef: $(VIEWS_DIR)/harlech_pcp.$(1).lib
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
+
+view_files = $(VIEWS_DIR)/harlech_pcp.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/harlech_pcp.$(corner).lib)
+
+$(FLOW_DIR)/reports/power_sources.toml: $(FLOW_DIR)/final.odb flow/power_sources.tcl flow/settings.tcl
+	$(call run_logged,$(OPENROAD) -no_init -no_splash -exit flow/power_sources.tcl,power_sources)
+
 # ---------------------------------------------------------------------------
 # Timing reports
 # ---------------------------------------------------------------------------
 
-# $(1) stage, $(2) mode
+# $(1) stage, $(2) mode, $(3) database, $(4) further inputs
 define timing_report
-$(FLOW_DIR)/reports/$(1).$(2).stamp: $(FLOW_DIR)/$(1).odb flow/report_timing.tcl $(flow_common) FORCE
-	$$(call stamp,$(FLOW_DIR)/$(1).odb flow/report_timing.tcl $(flow_common))
+$(FLOW_DIR)/reports/$(1).$(2).stamp: $(FLOW_DIR)/$(3) flow/report_timing.tcl flow/clock_arrivals.tcl $(flow_common) $(4) FORCE
+	$$(call stamp,$(FLOW_DIR)/$(3) flow/report_timing.tcl flow/clock_arrivals.tcl $(flow_common) $(4))
 
 $(FLOW_DIR)/reports/$(1).$(2).timing.rpt: $(FLOW_DIR)/reports/$(1).$(2).stamp
 	$$(call run_logged,STAGE=$(1) MODE=$(2) $(OPENROAD) -no_init -no_splash -exit flow/report_timing.tcl,$(1).$(2).timing)
 endef
 
-$(foreach mode,$(MODES),$(eval $(call timing_report,detail_place,$(mode))))
+$(foreach mode,$(MODES),$(eval $(call timing_report,detail_place,$(mode),detail_place.odb)))
+$(foreach mode,$(MODES),$(eval $(call timing_report,cts,$(mode),cts.odb)))
+$(foreach mode,$(MODES),$(eval $(call timing_report,global_route,$(mode),global_route.odb)))
+$(foreach mode,$(MODES),$(eval $(call timing_report,final,$(mode),final.odb,$(view_files))))
 
 timing: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/detail_place.$(mode).timing.rpt)
 
 place: detail_place timing
+
+route: detail_route $(FLOW_DIR)/reports/global_route.png \
+       $(foreach stage,cts global_route,$(foreach mode,$(MODES),$(FLOW_DIR)/reports/$(stage).$(mode).timing.rpt))
+
+gds: $(FLOW_DIR)/final.gds
+
+views: $(view_files)
+
+final: route gds views $(FLOW_DIR)/reports/layout.png $(FLOW_DIR)/reports/power_sources.toml \
+       $(foreach mode,$(MODES),$(FLOW_DIR)/reports/final.$(mode).timing.rpt)
 
 # ---------------------------------------------------------------------------
 # Checks and CI

@@ -39,7 +39,11 @@ set ahb_inputs    [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready h
 set ahb_outputs   [get_ports {hreadyout hresp hrdata*}]
 set scan_controls [get_ports {scan_en scan_mode}]
 
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
+# Timing views are written without a driver on the clock ports, since the
+# model writer would count its delay into every arc of the block
+if {![info exists ::timing_views] || !$::timing_views} {
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
+}
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [concat $sample_inputs $gate_inputs $ahb_inputs $scan_controls [get_ports {scan_in* rst_n}]]
 
 set_load 0.015 $sample_ready

@@ -24,6 +24,20 @@ set tie_high     {sg13g2_tiehi L_HI}
 set tie_low      {sg13g2_tielo L_LO}
 set clock_gate   sg13g2_slgcp_1
 
+# Corner, cell Liberty corner and SRAM Liberty corner. The SRAMs have no
+# -40 C view, so the fast corner takes their -55 C one.
+set corners {
+    slow  slow_1p08V_125C  slow_1p08V_125C
+    fast  fast_1p32V_m40C  fast_1p32V_m55C
+}
+
+# Cells that repair and the tree builder leave alone: clock gates come only
+# from the RTL, and the others are no logic
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+}
+
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
@@ -74,8 +88,12 @@ set density_margin  0.05
 # Routing layers
 # ---------------------------------------------------------------------------
 
-set signal_layers   Metal2-Metal5
-set clock_layers    Metal2-Metal5
+# Signals and clocks may cross the SRAM rows on TopMetal1. The SRAMs block
+# Metal1 to Metal4, and the middle row's channel and free ends hold too few
+# upright tracks for the nets between bands A and B (2,884 overflow at global
+# route).
+set signal_layers   Metal2-TopMetal1
+set clock_layers    Metal2-TopMetal1
 set pin_layer_x     Metal3
 set pin_layer_y     Metal2
 set supply_layer    TopMetal1
@@ -126,3 +144,64 @@ set scan_chains {
 }
 set scan_lane_height 40.0
 set scan_out_buffer  sg13g2_buf_2
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# Liberty gives every cell a fanout limit of 8, which binds the tree too
+set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer   sg13g2_buf_16
+set clock_cluster_size  8
+set clock_cluster_span  60.0
+set clock_buffer_span   100.0
+
+# SRAM clock pins lead the registers that drive and capture them, since the
+# macro inputs need 0.3 to 1.0 ns of hold at the slow corner
+set sram_clock_lead     0.50
+set sram_clock_buffer   sg13g2_buf_4
+set sram_clock_taps     6
+
+set hold_margin         0.05
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Share of each layer's tracks withheld from global routing. Metal2 carries
+# the pin access of the cells and the SRAM pins, so it is kept the freest.
+set layer_adjustments {
+    Metal2  0.65
+    Metal3  0.50
+    Metal4  0.15
+    Metal5  0.15
+}
+
+set antenna_diode       sg13g2_antennanp
+set antenna_margin      30
+set antenna_iterations  5
+
+# No decap cells: on this kit they break M1.b beside some cells
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+set route_bottom_layer  Metal1
+set route_top_layer     TopMetal1
+
+# ---------------------------------------------------------------------------
+# Extraction
+# ---------------------------------------------------------------------------
+
+# The kit's extraction rules are nominal, and its max and min rule sets lie
+# about 11% either side of them in capacitance; the slow and fast corners
+# scale the extracted capacitance by that spread
+set extraction_rules    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale   {slow 1.12 fast 0.88}
+
+# ---------------------------------------------------------------------------
+# Chip supply straps
+# ---------------------------------------------------------------------------
+
+# The chip grid's TopMetal2 straps run east to west over the block, one VDD
+# and one VSS every pitch, as in the platform's own chip grid
+set chip_strap_pitch    75.60
+set chip_strap_offset   {VDD 13.60 VSS 51.40}
