@@ -97,3 +97,20 @@ signals Metal2 to Metal5     2,884       not timed        not timed
 TopMetal1, no repair         0           -1.377 ns        -0.157 ns
 TopMetal1, repair            0           -0.128 ns        +0.050 ns
 ===========================  ==========  ===============  ===========
+
+5 Detailed route
+================
+
+The first detailed route started from route-1 and had not converged when
+this record was written. The router's own lines are given below.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 58.
+   [INFO DRT-0195] Start 8th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 47.
+   [INFO DRT-0195] Start 10th guides tiles iteration.
+
+Each iteration takes about five minutes on eight threads. The markers have
+not been read yet, so their cause is open, and there is no routed
+database, GDS or extracted timing from this run.

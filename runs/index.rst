@@ -54,3 +54,33 @@ the worst hold slack. Each run has a short record in this folder.
      - --
      - die 2.202 mm2
      - trial_netlist.rst
+   * - cts-1
+     - 0911b0c
+     - clock tree
+     - +0.009
+     - 0.000
+     - +0.069 slow, +0.019 fast
+     - --
+     - --
+     - 45,686 cells
+     - first_route.rst
+   * - route-0
+     - before 0911b0c
+     - global route (signals to Metal5)
+     - not timed
+     - --
+     - --
+     - 2,884
+     - --
+     - --
+     - first_route.rst
+   * - route-1
+     - 0911b0c
+     - global route (signals to TopMetal1); detailed route started
+     - -0.120
+     - -0.250
+     - +0.100 slow, +0.050 fast
+     - 0
+     - 47 router markers after 10 iterations, not converged
+     - --
+     - first_route.rst
