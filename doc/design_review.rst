@@ -38,8 +38,8 @@ runs are named by their plusargs.
      - Both transforms use the butterfly (a + b), (a - b)W. The inverse
        runs spans 1 to 128 on the bit-reversed spectrum with the twiddle
        index span x bitrev(group).
-     - model check against float64 FFTs; every bench run bit-exact;
-       butterfly latency script
+     - model/check_float.py; every bench run bit-exact;
+       check_butterfly_latency.sh
    * - 2
      - The surface loop was measured to the first held gate, which is never
        corrected. A 160-gate window at 500 with the peak at 580 sent the
@@ -48,7 +48,7 @@ runs are named by their plusargs.
      - Held gates more than 32 before the running peak are released while
        the window is open, and the last window gate waits for them. Window
        width at most 128.
-     - surface loop script; bench runs on window placement
+     - check_surface_loop.sh; bench surface
    * - 3
      - A synchronizer on ``hresetn`` held the AHB slave in reset for two
        cycles in which transfers already complete, and a strobe just after
@@ -56,28 +56,28 @@ runs are named by their plusargs.
      - serious
      - The AHB slave takes ``hresetn`` directly. The specification states
        when strobes are accepted after ``rst_n``.
-     - bench: access in the first cycle after each reset
+     - bench ahb, reset_compute, reset_fabric, review
    * - 4
      - A pulse whose last block had fewer than 192 new samples never
        started that block, and a pulse shorter than the window never closed.
      - serious
      - ``s_axis_tlast`` makes a block ready. A window ends at the pulse's
        last gate. Under three gates gives no surface.
-     - bench: short, odd-length and one-sample pulses, clipped windows
+     - bench stream, surface
    * - 5
      - A compute reset in mid-pulse left the output packet without
        ``tlast``, and the rest of the pulse joined the next packet.
      - serious
      - One reset record with ``tuser`` and ``tlast`` leaves after every
        compute reset. The framer drops samples until a first sample.
-     - bench: compute reset alone in mid-traffic
+     - bench reset_compute
    * - 6
      - A strobe during processing changed the configuration under a 3,000
        gate pulse at a cycle no model could match.
      - serious
      - The strobe fills a pending set that a pulse takes at its first
        sample and carries to its record.
-     - bench: strobe with a configuration change during a long pulse
+     - bench overrun
    * - 7
      - Output back-pressure held the framer off through the first pass. A
        275-cycle ``m_axis_tready`` pause, or input at one sample in 11
@@ -85,34 +85,34 @@ runs are named by their plusargs.
      - serious
      - The framer writes positions that stage 0 has read, ahead of it. A
        16-word FIFO, an input-overflow flag and a stated pause limit.
-     - bench: input at one sample in 13 cycles, with pauses and with an
-       overflow
+     - bench ddc, workload
    * - 8
      - A fabric reset in the cycle after a memory write request let the
        compute side write the reset address and data.
      - minor
      - Crossing and SRAM port hold registers have no reset.
-     - bench: each reset swept over a memory write, then read-back
+     - bench reset_sweep
    * - 9
      - SRAM inputs need up to 1.0 ns of hold at the slow corner, so with
        balanced clocks every SRAM input pin failed hold.
      - minor
      - SRAM clock pins about 0.5 ns ahead of their registers.
-     - routed timing at both corners (open until the clock tree is built)
+     - clock tree stage: hold met at both corners after the tree;
+       routed timing open
    * - 10
      - The SRAM read slack was quoted without the capture register's setup,
        and a capture register on another clock gate loses more to skew.
      - minor
      - Read slack quoted as about 1.2 ns. Each SRAM clock pin shares its
        capture registers' clock gate.
-     - placed timing at the slow corner on every SRAM read path
+     - placed and tree timing at the slow corner
    * - 11
      - The middle macro row was 1,547 um wide, forcing an aspect of 1.43 or
        55% utilization.
      - minor
      - Replica and work bank 0 in the south row, input buffer and work
        bank 1 in the middle. The widest row is 1,487 um.
-     - floorplan check in CI
+     - floorplan_check.tcl in CI
    * - 12
      - The 14,850-cycle pulse budget holds only with input every cycle.
      - minor
@@ -123,7 +123,7 @@ runs are named by their plusargs.
        template access lost to AHB made it 14.
      - minor
      - Covered by finding 2. Template reads take priority over AHB.
-     - surface loop script with AHB traffic to the template memory
+     - check_surface_loop.sh (AHB case)
 
 3 Cases of the second reading
 =============================
@@ -147,15 +147,14 @@ plan and is fixed in the specification and the RTL.
      - serious
      - The compute reset passes its synchronizer on assertion as well as
        release, so every compute register enters reset on a ``clk`` edge.
-     - bench: compute reset swept over a replica write, then read-back;
-       ``rst_n`` is timed to the synchronizer only
+     - bench reset_sweep; crossings check in sign-off
    * - 15
      - A dropped sample that carried ``s_axis_tlast`` left the last block
        unready, so the pulse and its record never left.
      - serious
      - A dropped tlast still ends the pulse. A dropped first sample drops
        the whole pulse and flags it.
-     - bench: overflow with a dropped tlast and a dropped first sample
+     - bench ddc, stream
    * - 16
      - A pulse could start before the configuration written before its
        strobe had crossed to the compute domain, and a strobe lost in a
@@ -164,5 +163,4 @@ plan and is fixed in the specification and the RTL.
      - A configuration write counts for strobes 200 ns after it. Strobes
        are ignored until the shadow has crossed after a compute reset, and
        samples are dropped until a first sample that finds a pending set.
-     - bench: strobe in a compute reset; configuration written 200 ns
-       before a strobe
+     - bench review
