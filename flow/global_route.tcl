@@ -19,6 +19,22 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The SRAMs' Metal4 supply pins lie in the gaps between their obstruction
+# strips, and both routers took those gaps for free track: signal wires
+# across the input buffer shorted to VDD! and VSS! in detailed routing.
+# A Metal4 routing obstruction over each macro closes the gaps.
+set block  [ord::get_db_block]
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set closed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr closed
+    }
+}
+puts "route: Metal4 closed over $closed macros"
+
 # Overflow is reported rather than stopping the router, so that the
 # congestion report is written; the stage then fails on it below
 set congestion_report $flow_dir/reports/global_route.congestion.rpt

@@ -101,8 +101,8 @@ TopMetal1, repair            0           -0.128 ns        +0.050 ns
 5 Detailed route
 ================
 
-The first detailed route started from route-1 and had not converged when
-this record was written. The router's own lines are given below.
+The first detailed route started from route-1 and stalled at 47 markers.
+The router's own lines are given below.
 
 .. code-block:: text
 
@@ -111,6 +111,21 @@ this record was written. The router's own lines are given below.
    [INFO DRT-0199]   Number of violations = 47.
    [INFO DRT-0195] Start 10th guides tiles iteration.
 
-Each iteration takes about five minutes on eight threads. The markers have
-not been read yet, so their cause is open, and there is no routed
-database, GDS or extracted timing from this run.
+Each iteration took about five minutes on eight threads. A probe of the
+markers found them to be shorts on Metal4 between signal wires and the
+SRAM supply nets, across the input buffer, for example the lines below.
+
+.. code-block:: text
+
+   violation type: Short
+       srcs: net:net16631 net:VSS
+       bbox = (378.6200, 648.7550) - (378.8200, 689.3200) on Layer Metal4
+
+The SRAMs' Metal4 supply pins lie in gaps between the obstruction strips of
+their abstracts, and both routers took the gaps for free track. The fix
+places a Metal4 routing obstruction over each macro before global
+routing, which closes the gaps. Global route then repeated with no
+overflow and the same timing (-0.128 ns setup and +0.100 ns hold at the
+slow corner, +0.050 ns hold at the fast), and detailed routing was started
+again. It had not finished when this record was written, so there is no
+routed database, GDS or extracted timing yet.

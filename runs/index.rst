@@ -81,6 +81,16 @@ the worst hold slack. Each run has a short record in this folder.
      - -0.250
      - +0.100 slow, +0.050 fast
      - 0
-     - 47 router markers after 10 iterations, not converged
+     - 47 router markers (Metal4 shorts to SRAM supplies), stopped
+     - --
+     - first_route.rst
+   * - route-2
+     - this record's commit
+     - global route with Metal4 closed over the SRAMs; detailed route running
+     - -0.120
+     - -0.250
+     - +0.100 slow, +0.050 fast
+     - 0
+     - not finished
      - --
      - first_route.rst
