@@ -85,7 +85,7 @@ the worst hold slack. Each run has a short record in this folder.
      - --
      - first_route.rst
    * - route-2
-     - this record's commit
+     - 89f22ff
      - global route with Metal4 closed over the SRAMs; detailed route running
      - -0.120
      - -0.250

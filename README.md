@@ -16,7 +16,9 @@ from run route-1 (the flow scripts of commit 0911b0c).
 ## Targets and results
 
 The design is **not signed off**. No whole `signoff` run has been made yet,
-because the first detailed route has not finished; the open items are
+because there is no routed database: the first detailed route stalled on
+Metal4 shorts to the SRAM supply pins, and the second, with Metal4 closed
+over the macros (commit 89f22ff), had not finished. The open items are
 listed under Status. Each figure names the run and commit that gave it.
 
 | Target | Limit | Measured | Run, commit |
@@ -50,8 +52,8 @@ Closed:
   latency, reset-X, scan-shift and floorplan checks.
 
 Open:
-- detailed route, GDS, hand-off views and the whole `signoff` run in both
-  modes;
+- detailed route (run route-2 in `runs/`), GDS, hand-off views and the
+  whole `signoff` run in both modes, and so the sign-off pending list;
 - setup at global route is 0.120 ns short on one locator group;
 - static IR drop, DRC, LVS and antenna checks;
 - RTL freeze.
