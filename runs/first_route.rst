@@ -127,5 +127,14 @@ places a Metal4 routing obstruction over each macro before global
 routing, which closes the gaps. Global route then repeated with no
 overflow and the same timing (-0.128 ns setup and +0.100 ns hold at the
 slow corner, +0.050 ns hold at the fast), and detailed routing was started
-again. It had not finished when this record was written, so there is no
-routed database, GDS or extracted timing yet.
+again. It fell faster but had not finished when this record was written.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 77.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0195] Start 15th guides tiles iteration.
+
+The nine markers that remain have not been read, so there is no routed
+database, GDS or extracted timing yet.

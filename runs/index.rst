@@ -91,6 +91,6 @@ the worst hold slack. Each run has a short record in this folder.
      - -0.250
      - +0.100 slow, +0.050 fast
      - 0
-     - not finished
+     - 9 router markers after 14 iterations, not finished
      - --
      - first_route.rst
