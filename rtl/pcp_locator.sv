@@ -495,36 +495,37 @@ module pcp_locator
   // ---------------------------------------------------------------------------
 
   // One 16 x 32 multiplier serves the three thresholds in turn and restarts
-  // whenever the peak moves.
+  // whenever the peak moves. The threshold that each step multiplies is
+  // taken into a register one cycle ahead, so that the multiplier starts
+  // from a register and not from the threshold selection (at global route
+  // the selection and multiply missed 7.30 ns by 0.395 ns). The thresholds
+  // are loaded only in IDLE, and every peak of a pulse and its three steps
+  // are over before its last window gate is accepted, so a threshold never
+  // changes between its selection and its multiply.
   assign multiply_busy = (multiply_left != 2'd0) || product_valid || half_valid;
-
-  always_comb begin
-    case (multiply_select)
-      2'd0:    multiply_threshold = threshold[0];
-      2'd1:    multiply_threshold = threshold[1];
-      default: multiply_threshold = threshold[2];
-    endcase
-  end
 
   always_ff @(posedge locator_clock or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      multiply_left   <= 2'd0;
-      multiply_select <= 2'd0;
-      product_valid   <= 1'b0;
-      product_select  <= 2'd0;
-      half_valid      <= 1'b0;
-      half_select     <= 2'd0;
+      multiply_left      <= 2'd0;
+      multiply_select    <= 2'd0;
+      multiply_threshold <= 16'sd0;
+      product_valid      <= 1'b0;
+      product_select     <= 2'd0;
+      half_valid         <= 1'b0;
+      half_select        <= 2'd0;
     end else begin
       product_valid  <= (multiply_left != 2'd0);
       product_select <= multiply_select;
       half_valid     <= product_valid;
       half_select    <= product_select;
       if (peak_update) begin
-        multiply_left   <= 2'd3;
-        multiply_select <= 2'd0;
+        multiply_left      <= 2'd3;
+        multiply_select    <= 2'd0;
+        multiply_threshold <= threshold[0];
       end else if (multiply_left != 2'd0) begin
-        multiply_left   <= multiply_left - 2'd1;
-        multiply_select <= multiply_select + 2'd1;
+        multiply_left      <= multiply_left - 2'd1;
+        multiply_select    <= multiply_select + 2'd1;
+        multiply_threshold <= (multiply_select == 2'd0) ? threshold[1] : threshold[2];
       end
     end
   end
