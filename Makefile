@@ -24,7 +24,7 @@ rtl_files   = $(shell cat $(RTL_LIST) 2>/dev/null)
 flow_common = flow/settings.tcl flow/setup.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
 summary     = ^(outline|macros|keep-outs|pins|scan|place|supplies|constraints|timing|clocks|route|views|gds|sources|floorplan check):
 
-.PHONY: place route gds views final ci-flow timing check-floorplan clean-flow FORCE
+.PHONY: place route gds views sources final ci-flow timing check-floorplan clean-flow FORCE
 place:
 
 # ---------------------------------------------------------------------------
@@ -176,6 +176,8 @@ gds: $(FLOW_DIR)/final.gds
 
 views: $(view_files)
 
+sources: $(FLOW_DIR)/reports/power_sources.toml
+
 final: route gds views $(FLOW_DIR)/reports/layout.png $(FLOW_DIR)/reports/power_sources.toml \
        $(foreach mode,$(MODES),$(FLOW_DIR)/reports/final.$(mode).timing.rpt)
 
@@ -227,3 +229,29 @@ ci-checks: ci-flow
 	bash scripts/check_scan_shift.sh --db $(FLOW_DIR)/detail_place.odb
 
 ci: ci-models ci-function ci-units ci-checks ci-early
+
+# ---------------------------------------------------------------------------
+# Whole sign-off
+# ---------------------------------------------------------------------------
+
+# From a clean checkout: the flow to GDS and views, the project's own checks
+# on the routed design, then the whole sign-off run in both modes. The
+# excerpt of its report goes to build/signoff/excerpt.rst for runs/.
+SIGNOFF_OUT ?= build/signoff/harlech_pcp
+SIGNOFF_RUN ?= signoff
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff signoff-checks
+signoff-checks: final
+	bash scripts/check_butterfly_latency.sh
+	bash scripts/check_surface_loop.sh
+	bash scripts/check_reset_x.sh
+	bash scripts/check_scan_shift.sh --db $(FLOW_DIR)/final.odb
+
+signoff: signoff-checks
+	@status=0; \
+	$(SIGNOFF) run signoff/harlech_pcp.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
+	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_OUT)/report.json --run $(SIGNOFF_RUN) \
+	    --commit "$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- 2>/dev/null || echo ' with changes')" \
+	    --command "signoff run signoff/harlech_pcp.toml $(SIGNOFF_ARGS)" --out build/signoff/excerpt.rst; \
+	exit $$status

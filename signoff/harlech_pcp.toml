@@ -2,17 +2,18 @@
 # harlech_pcp.toml   Sign-off configuration of the Harlech-PCP macro
 # ---------------------------------------------------------------------------
 
-include  = "signoff/harlech_pcp.limits.toml"
+include  = ["signoff/harlech_pcp.limits.toml", "signoff/harlech_pcp.sources.toml"]
 design   = "design.json"
 patience = 4
 
 [vars]
 database = "build/flow/final.odb"
+gds      = "build/flow/final.gds"
 
 [files]
 synth = "build/flow/synth.v"
 odb   = "$database"
-gds   = "build/flow/final.gds"
+gds   = "$gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -61,6 +62,13 @@ reason = "scan chains are stitched by placement in the flow; the RTL ties the ch
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# The supply sources are the crossings of the chip's TopMetal2 straps with
+# the block's TopMetal1 stripes, in signoff/harlech_pcp.sources.toml, which
+# flow/power_sources.tcl writes from the routed database
+[[rebuilt]]
+committed = "signoff/harlech_pcp.sources.toml"
+built     = "build/flow/reports/power_sources.toml"
 
 # ---------------------------------------------------------------------------
 # Crossings
