@@ -22,7 +22,7 @@ export FLOW_DIR RTL_LIST BUTTERFLIES THREADS
 
 rtl_files   = $(shell cat $(RTL_LIST) 2>/dev/null)
 flow_common = flow/settings.tcl flow/setup.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
-summary     = ^(outline|macros|keep-outs|pins|scan|place|supplies|constraints|timing|clocks|route|views|gds|sources|floorplan check):
+summary     = ^(outline|macros|keep-outs|pins|scan|place|supplies|constraints|timing|clocks|route|eco|views|gds|sources|floorplan check):
 
 .PHONY: place route gds views sources final ci-flow timing check-floorplan clean-flow FORCE
 place:
@@ -85,20 +85,21 @@ $(eval $(call openroad_stage,global_place,pdn.odb,flow/scan_stitch.tcl))
 $(eval $(call openroad_stage,detail_place,global_place.odb))
 
 $(eval $(call openroad_stage,cts,detail_place.odb,flow/clock_arrivals.tcl))
-$(eval $(call openroad_stage,global_route,cts.odb,flow/clock_arrivals.tcl))
+$(eval $(call openroad_stage,global_route,cts.odb,flow/clock_arrivals.tcl flow/routing.tcl))
+$(eval $(call openroad_stage,detail_route,global_route.odb,flow/routing.tcl))
 
-# Detailed routing ends in the final database and DEF rather than in a
-# checkpoint of its own name
-$(FLOW_DIR)/detail_route.stamp: $(FLOW_DIR)/global_route.odb flow/detail_route.tcl $(flow_common) FORCE
-	$(call stamp,$(FLOW_DIR)/global_route.odb flow/detail_route.tcl $(flow_common))
+# The ECO stage repairs the routed block on its extraction and ends in the
+# final database and DEF
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/detail_route.odb flow/eco.tcl flow/routing.tcl flow/extraction.tcl $(flow_common) FORCE
+	$(call stamp,$(FLOW_DIR)/detail_route.odb flow/eco.tcl flow/routing.tcl flow/extraction.tcl $(flow_common))
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/detail_route.stamp
-	$(call run_logged,$(OPENROAD) -no_init -no_splash -exit flow/detail_route.tcl,detail_route)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.stamp
+	$(call run_logged,$(OPENROAD) -no_init -no_splash -exit flow/eco.tcl,eco)
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
 
-.PHONY: detail_route
-detail_route: $(FLOW_DIR)/final.odb
+.PHONY: eco
+eco: $(FLOW_DIR)/final.odb
 
 # ---------------------------------------------------------------------------
 # GDS, views and supply sources
@@ -107,7 +108,7 @@ detail_route: $(FLOW_DIR)/final.odb
 KLAYOUT     ?= klayout
 VIEWS_DIR    = $(FLOW_DIR)/views
 VIEW_CORNERS = slow fast
-view_inputs  = $(FLOW_DIR)/final.odb flow/views.tcl $(flow_common)
+view_inputs  = $(FLOW_DIR)/final.odb flow/views.tcl flow/extraction.tcl $(flow_common)
 
 $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.def flow/stream_gds.py FORCE
 	$(call stamp,$(FLOW_DIR)/final.def flow/stream_gds.py)
@@ -169,7 +170,7 @@ timing: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/detail_place.$(mode).timing.
 
 place: detail_place timing
 
-route: detail_route $(FLOW_DIR)/reports/global_route.png \
+route: eco $(FLOW_DIR)/reports/global_route.png \
        $(foreach stage,cts global_route,$(foreach mode,$(MODES),$(FLOW_DIR)/reports/$(stage).$(mode).timing.rpt))
 
 gds: $(FLOW_DIR)/final.gds

@@ -41,6 +41,29 @@ global_placement -timing_driven -routability_driven -density $density
 
 source $flow_scripts/scan_stitch.tcl
 
+# Every port that switches meets a buffer of its own next to its pin, so
+# that its load and drive are the block's and not those of the logic
+# behind it; the clocks get theirs from the tree. An input that nothing
+# reads (htrans[0], allowed in the sign-off configuration) keeps no buffer.
+set port_buffer_cell sg13g2_buf_2
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set dangling 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $port_buffer_cell} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr dangling
+            break
+        }
+    }
+}
+puts "place: port buffers inserted, $dangling left out on unread inputs"
+
 # Margins leave room for the wire that routing adds
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20

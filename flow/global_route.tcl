@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_scripts/clock_arrivals.tcl
+source $flow_scripts/routing.tcl
 open_checkpoint cts {slow fast}
 set ::clock_tree_built 1
 read_constraints constraints/$design.flow.sdc
@@ -35,34 +36,7 @@ foreach inst [$block getInsts] {
 }
 puts "route: Metal4 closed over $closed macros"
 
-# The global router takes a TopMetal1 track beside a supply stripe for free
-# when the stripe covers only part of it, yet a wire there would short the
-# stripe or break its spacing: in detailed routing the leftover shorts were
-# all signal wires on TopMetal1 against the stripes' edges. For global
-# routing alone, an obstruction covers every track centre that a wire
-# cannot take beside each stripe (stripe edge plus spacing plus half a
-# wire); it is taken out before the database is saved, so the detailed
-# router keeps the true rule against the stripe itself.
-set top_layer  [[ord::get_db_tech] findLayer $supply_layer]
-set dbu        [$block getDbUnitsPerMicron]
-set band       [expr {[$top_layer getSpacing] + [$top_layer getWidth] / 2 - [expr {round(0.01 * $dbu)}]}]
-set guards {}
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach wire [$swire getWires] {
-            if {[$wire isVia] || [$wire getTechLayer] ne $top_layer || [$wire getDY] <= [$wire getDX]} {
-                continue
-            }
-            lappend guards [odb::dbObstruction_create $block $top_layer \
-                [expr {[$wire xMin] - $band}] [$wire yMin] [expr {[$wire xMax] + $band}] [$wire yMax]]
-        }
-    }
-}
-if {![llength $guards]} {
-    error "route: no upright $supply_layer stripe found to guard"
-}
-puts [format "route: %d %s stripes guarded by %.2f um for global routing" \
-    [llength $guards] $supply_layer [expr {double($band) / $dbu}]]
+set guards [guard_supply_stripes]
 
 # Overflow is reported rather than stopping the router, so that the
 # congestion report is written; the stage then fails on it below
@@ -135,10 +109,7 @@ dict for {clock corners} $summary {
 report_corner_slacks global_route
 
 # The stripe guards served global routing only
-foreach guard $guards {
-    odb::dbObstruction_destroy $guard
-}
-puts "route: [llength $guards] stripe guards removed"
+remove_guards $guards
 
 # Placement view for the layout picture at this stage
 write_def $flow_dir/global_route.def

@@ -37,39 +37,8 @@ if {$view eq "netlist"} {
 lassign [corner_views $view] cell_corner sram_corner
 open_checkpoint final [list $view]
 
-# The database holds the cut resistances that the placement estimates set;
-# extraction takes the technology LEF's own values
-set file [open $tech_lef]
-set text [read $file]
-close $file
-set restored 0
-foreach {match name} [regexp -all -inline {LAYER\s+(\w+)\s*\n\s*TYPE\s+CUT\s*;} $text] {
-    if {[regexp "LAYER\\s+$name\\s*\\n(.*?)END\\s+$name\\M" $text -> body] &&
-        [regexp -line {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
-        [[ord::get_db_tech] findLayer $name] setResistance $ohms
-        incr restored
-    }
-}
-if {$restored == 0} {
-    error "views: no cut resistance found in $tech_lef"
-}
-
-define_process_corner -ext_model_index 0 $view
-extract_parasitics -ext_model_file $extraction_rules
-
-set spef $views/$design.$view.spef
-write_spef $spef.part
-set file [open $spef.part]
-set text [read $file]
-close $file
-set scale [dict get $capacitance_scale $view]
-if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
-    error "views: $spef.part has no C_UNIT of 1 PF to scale"
-}
-set file [open $spef w]
-puts -nonewline $file $text
-close $file
-file delete $spef.part
+source $flow_scripts/extraction.tcl
+set spef [dict get [write_corner_spefs [list $view] $views/$design] $view]
 read_spef $spef
 
 # ---------------------------------------------------------------------------
@@ -85,4 +54,4 @@ report_corner_slacks "views $view"
 
 write_timing_model -library_name ${design}_$cell_corner -cell_name $design $views/$design.$view.lib.part
 file rename -force $views/$design.$view.lib.part $views/$design.$view.lib
-puts "views: $design.$view.spef and $design.$view.lib in $views, capacitance scaled by $scale"
+puts "views: $design.$view.spef and $design.$view.lib in $views, capacitance scaled by [dict get $capacitance_scale $view]"

@@ -1,0 +1,146 @@
+# ---------------------------------------------------------------------------
+# eco.tcl   Repair of the routed block on its extracted parasitics
+# ---------------------------------------------------------------------------
+
+# Global-route estimates miss what the detailed router builds: long nets
+# across the SRAM rows and hold at the SRAM inputs read differently once
+# extracted. This stage times the routed block on its own extraction at
+# both corners, repairs slew, capacitance, setup and hold there, legalizes
+# only the new and resized cells, reroutes the nets that changed, repairs
+# antennas, fills, and writes the final database and DEF.
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_scripts/extraction.tcl
+source $flow_scripts/routing.tcl
+open_checkpoint detail_route {slow fast}
+set ::clock_tree_built 1
+read_constraints constraints/$design.flow.sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# Routed nets take the extraction; the wire model serves the nets that the
+# repair makes
+set_wire_parasitics
+
+# Slew and capacitance margins of the repair, in percent of the limits
+set eco_slew_margin 10
+
+# Setup margin in ns; the extraction here reads the slow corner a little
+# worse than the sign-off's
+set eco_setup_margin 0.02
+
+set block [ord::get_db_block]
+set eco_dir $flow_dir/eco
+file mkdir $eco_dir
+
+proc read_extraction {tag} {
+    foreach {name spef} [write_corner_spefs {slow fast} $::eco_dir/$tag] {
+        read_spef -corner $name $spef
+    }
+}
+
+# Slew, capacitance and fanout over their limits, counted from the report
+proc count_electrical {stage} {
+    tee -variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set count [regexp -all {\(VIOLATED\)} $text]
+    puts "eco: $stage $count slew, capacitance and fanout violations"
+    return $count
+}
+
+read_extraction before
+report_corner_slacks "eco before"
+count_electrical before
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# The state of every cell before the edits, to count what changed
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Global routing sees the same layers, adjustments and stripe guards as
+# in its own stage; the Metal4 obstructions over the macros are in the
+# database
+remove_fillers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set guards [guard_supply_stripes]
+global_route -start_incremental
+
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells move in legalization: the others are locked
+# around it and get their own status back after
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every signal net is routed again on the updated guides. With the wires
+# of only the changed cells' nets cleared, the router met 40 other nets
+# with diagonal segments and stopped (DRT-1010) in the first trial of this
+# stage, and its first passes over the kept wires took as long as a full
+# route.
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        incr changed
+    }
+}
+set cleared 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "eco: $changed cells new, resized or moved; wires of $cleared nets cleared for routing"
+
+global_connect
+global_route -end_incremental -verbose
+remove_guards $guards
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set drc_report     $flow_dir/reports/eco.drc.rpt
+set antenna_report $flow_dir/reports/eco.antenna.rpt
+lassign [route_and_repair $drc_report $antenna_report] markers antenna_nets
+
+# The database and DEF are written before the timing below, since
+# extraction drops the router's patches
+save_checkpoint eco
+if {$markers > 0 || $antenna_nets > 0} {
+    error "eco: $markers DRC markers and $antenna_nets antenna nets remain, see $drc_report and $antenna_report"
+}
+
+# ---------------------------------------------------------------------------
+# Result
+# ---------------------------------------------------------------------------
+
+write_def $flow_dir/final.def.part
+file rename -force $flow_dir/final.def.part $flow_dir/final.def
+file copy -force $flow_dir/eco.odb $flow_dir/final.odb
+
+read_extraction after
+report_corner_slacks "eco after"
+count_electrical after
+report_design_area

@@ -1,0 +1,92 @@
+# ---------------------------------------------------------------------------
+# routing.tcl   Fill, detailed routing and antenna repair, shared by the
+#               detailed-route and ECO stages
+# ---------------------------------------------------------------------------
+
+# Fill goes in before routing, so that the router sees the fill cells'
+# Metal1 rails and leaves them clean
+proc place_fill {} {
+    filler_placement $::fill_cells
+    global_connect
+    check_supplies
+}
+
+# The router has no query for its result, so the count of its last
+# iteration is read from its report; none read stops the stage
+proc route {drc_report} {
+    tee -variable messages [list detailed_route -output_drc $drc_report -verbose 1]
+    set counts [regexp -all -inline -line {Number of violations = (\d+)} $messages]
+    if {![llength $counts]} {
+        error "route: no violation count in the router's report"
+    }
+    set markers [lindex $counts end]
+    puts "route: $markers DRC markers after detailed routing"
+    return $markers
+}
+
+# Fill, route, and repair antennas in rounds: a diode needs free sites, so
+# the fill is taken out for each round and put back before the router runs
+# again. Then the placement, supplies, grid and macros are checked, and
+# {markers antenna_nets} returned.
+proc route_and_repair {drc_report antenna_report} {
+    file delete -force $drc_report $antenna_report
+    place_fill
+    set markers [route $drc_report]
+    for {set round 1} {[check_antennas] > 0 && $round <= $::antenna_iterations} {incr round} {
+        remove_fillers
+        repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
+        place_fill
+        set markers [route $drc_report]
+    }
+
+    check_placement -verbose
+    check_supplies
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
+    check_macros
+
+    set antenna_nets [check_antennas -report_file $antenna_report]
+    puts "route: $antenna_nets nets break the antenna rules"
+    return [list $markers $antenna_nets]
+}
+
+# The global router takes a TopMetal1 track beside a supply stripe for free
+# when the stripe covers only part of it, yet a wire there would short the
+# stripe or break its spacing: in detailed routing the leftover shorts were
+# all signal wires on TopMetal1 against the stripes' edges. For global
+# routing alone, an obstruction covers every track centre that a wire
+# cannot take beside each stripe (stripe edge plus spacing plus half a
+# wire); remove_guards takes them out before the database is saved, so the
+# detailed router keeps the true rule against the stripe itself.
+proc guard_supply_stripes {} {
+    set block     [ord::get_db_block]
+    set top_layer [[ord::get_db_tech] findLayer $::supply_layer]
+    set dbu       [$block getDbUnitsPerMicron]
+    set band      [expr {[$top_layer getSpacing] + [$top_layer getWidth] / 2 - round(0.01 * $dbu)}]
+    set guards {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [$wire getTechLayer] ne $top_layer || [$wire getDY] <= [$wire getDX]} {
+                    continue
+                }
+                lappend guards [odb::dbObstruction_create $block $top_layer \
+                    [expr {[$wire xMin] - $band}] [$wire yMin] [expr {[$wire xMax] + $band}] [$wire yMax]]
+            }
+        }
+    }
+    if {![llength $guards]} {
+        error "route: no upright $::supply_layer stripe found to guard"
+    }
+    puts [format "route: %d %s stripes guarded by %.2f um for global routing" \
+        [llength $guards] $::supply_layer [expr {double($band) / $dbu}]]
+    return $guards
+}
+
+proc remove_guards {guards} {
+    foreach guard $guards {
+        odb::dbObstruction_destroy $guard
+    }
+    puts "route: [llength $guards] stripe guards removed"
+}
