@@ -636,17 +636,20 @@ north edge     template, gate buffer             R0           south
 =============  ================================  ===========  ============
 
 The south row needs a core at least 1,537.3 um wide. The core area is the
-synthesized cell area plus the macro area at 56% utilization, and the
-outline derived from the first synthesis is given below.
+synthesized cell area plus the macro area at 56% utilization. The outline
+declared at RTL freeze (section 6.6), derived from the synthesis of the
+frozen RTL, is given below; the first synthesis had given a die of
+1,557.60 x 1,413.72 um.
 
 =====================  ===============================
 Item                   Value
 =====================  ===============================
-logic cells            45,598 (0.667 mm2)
-macros                 6 (0.528 mm2)
-core                   1,537.44 x 1,391.04 um
-die                    1,557.60 x 1,413.72 um (2.202 mm2)
-aspect                 1.105
+logic cells            48,299 (701,106 um2)
+macros                 6 (527,736 um2)
+core                   1,537.44 x 1,428.84 um
+die                    1,557.60 x 1,451.52 um
+die area               2,260,888 um2
+aspect                 1.076
 utilization            55.9%
 =====================  ===============================
 
@@ -674,5 +677,16 @@ The clock tree keeps the IHP fanout limit of 8 and hangs each SRAM clock
 pin on the register tree about 0.5 ns ahead of the registers that drive
 and capture it. Full scan replaces every flop with its scan twin before the
 power grid is built, and eight chains are stitched by placement: chains 0
-to 6 on ``clk`` (768 to 772 flops each) and chain 7 on ``hclk`` (320
+to 6 on ``clk`` (765 to 779 flops each) and chain 7 on ``hclk`` (320
 flops). No chain crosses a clock or ends on a synchronizer's first stage.
+
+6.6 RTL freeze
+--------------
+
+The RTL is frozen at commit 0fec15e. The only change after the trial
+netlist came from the routed timing: at global route the locator's
+threshold selection and multiplier missed 7.30 ns by 0.395 ns
+(``u_locator.threshold_product[0][23]``), and the selected threshold is
+now registered one cycle ahead, with unchanged results and latency. A
+later RTL change needs a reason from a report, a review or a failing test,
+and a new derivation of the outline.

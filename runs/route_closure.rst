@@ -1,0 +1,124 @@
+.. ---------------------------------------------------------------------------
+.. route_closure.rst   Detailed route, ECO and the first whole sign-off runs
+.. ---------------------------------------------------------------------------
+
+=====================================
+Route closure and first sign-off runs
+=====================================
+
+This record follows the first route record. It covers the runs that took
+the block from nine router markers to a clean detailed route, the one RTL
+change that the routed timing asked for, the port buffers and the ECO stage
+that the first whole sign-off run asked for, and the sign-off runs
+themselves. Timing is at the slow corner with 5% OCV unless stated.
+
+1 Router markers on TopMetal1 (route-2)
+=======================================
+
+The second detailed route (global route of route-2, commit 89f22ff) went
+down to 7 markers by its 29th iteration and stayed there; its 35th
+iteration took 30 minutes and was stopped. A repeat capped at 20
+iterations ended at 9 markers, which the router wrote out:
+
+.. code-block:: text
+
+   Short  net:_076950_ net:net16631   TopMetal1 (359.18, 636.32) - (359.98, 776.56)
+   Short  net:net21374 net:clknet_5_3_0_gate_buffer_clock
+                                      TopMetal1 (564.98, 692.60) - (566.62, 772.78)
+   Short  net:net19170 net:VDD        TopMetal1 (513.98, 668.66) - (514.14, 690.46)  [iteration 4]
+
+All lie over the middle SRAM row, on the TopMetal1 tracks that carry
+signals across it: two nets on one track, or a signal wire on a track that
+a supply stripe covers in part. The global router's resource table showed
+the cause: TopMetal1 had 82,739 track-gcells with the 42 supply stripes in
+place, the same as with none, so it counted the two or three tracks beside
+each stripe as free and sent more nets over the row than the detailed
+router could place.
+
+Fix (commit 218266d): for global routing alone, an obstruction covers each
+stripe widened by the spacing and half a wire, so every track centre that
+a wire cannot take is blocked; it is removed before the database is saved,
+and the detailed router keeps the true rule against the stripe. TopMetal1
+then shows 68,413 track-gcells, and global routing still has no overflow.
+
+2 Locator threshold path (RTL change)
+=====================================
+
+With the guarded TopMetal1, global routing of the same netlist read
+-0.396 ns (TNS -2.775 ns). The worst path ran from
+``u_locator.multiply_select`` through the threshold selection and the
+16 x 8 multiplier into ``u_locator.threshold_product[0][23]``:
+
+.. code-block:: text
+
+   u_locator.threshold_product[0][23]$_DFFE_PP_/D    8.98    9.37   -0.40 (VIOLATED)
+   u_locator.offset_index[1]$_DFFE_PN0P_/D           8.88    9.18   -0.30 (VIOLATED)
+
+The selected threshold is now registered one cycle ahead, with the step
+counter, so the multiplier starts from a register (commit 0fec15e). The
+thresholds change only in IDLE, after every multiply step of the pulse, so
+results and latency are unchanged; the surface unit bench and the ten runs
+of the top-level bench pass bit-exact. Synthesis then gave 48,299 logic
+cells (701,106 um2) against 45,686 before, and the outline derived from it
+grew to a core of 1,537.44 x 1,428.84 um.
+
+3 Clean detailed route (route-3)
+================================
+
+From synthesis on the new RTL: placement +0.025 ns, clock tree -0.016 ns
+(hold +0.052 ns slow, +0.038 ns fast), global route -0.120 ns with hold
++0.011 ns. Detailed routing reached 0 markers in its fifth iteration
+(10,561, 1,958, 1,418, 6, 0), one antenna round repaired 7 nets and
+routed clean again (143, 5, 3, 0), and no net broke an antenna rule.
+
+4 First whole sign-off run (trial-a, on route-3)
+================================================
+
+``signoff run signoff/harlech_pcp.toml`` on route-3 (the database and GDS
+named by ``-D``, both modes, slow, typical and fast corners) gave SIGNOFF
+FAIL with 25 checks passed. Lock, design, bench, coverage, mutants,
+gatesim, size, equiv, structure, crossings, placement, macros, grid,
+routing, antenna, power (51.2 mW), ir, drc, lvs, corners, parasitics,
+constrained, exceptions, sdc and goals passed. The misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Item
+     - Figure
+     - Cause and action
+   * - electrical
+     - port_buffers
+     - 129 ports meet logic with no buffer
+     - the flow inserted no port buffers; ``buffer_ports`` added after scan
+       stitching in global placement
+   * - electrical
+     - capacitance, slow
+     - ``u_engine.u_replica.u_macro/A_DOUT[3]`` 67.2 fF (64)
+     - a routed net longer than estimated; repaired on the extraction in the
+       new ECO stage
+   * - slack
+     - setup func slow
+     - -0.101 ns, 8 endpoints, ``u_locator.peak_power[12]`` to
+       ``before_power[13]``
+     - repaired on the extraction in the ECO stage
+   * - slack
+     - hold, both modes and corners
+     - -0.014 ns slow, -0.009 ns fast at ``u_work_bank0`` ``B_DIN[27]``
+     - repaired on the extraction in the ECO stage
+   * - clocks
+     - clock-pin slew, typical
+     - 165 ps (150) at ``u_locator.threshold_product[1][6]``
+     - the flop hangs on a level-5 tree buffer 330 um away, across the middle
+       SRAM row
+   * - rtl
+     - registers, macros
+     - 2,476 of 5,480 registers and 180 of 1,668 macro inputs not matched
+       or not proved equal to the RTL
+     - under study; ``equiv`` and ``gatesim`` pass on the same netlist
+   * - rebuilt, record
+     - --
+     - no built supply-source file, no recorded figures
+     - this run was made outside the flow's own folder and without
+       ``--record``
