@@ -130,3 +130,16 @@ The items below are not checked by any run.
   bit-exact, and the placed design uses one butterfly.
 * The four-state run starts from X, not from random state, and Icarus
   treats X optimistically in ``case`` and ``if`` statements.
+
+5 Known weaknesses
+==================
+
+* Synthesis merges the operand copies of the complex multiplier
+  (``a_real_copy`` into ``a_imag_copy`` and the like) despite their keep
+  attribute, so the fanout that the copies were meant to halve stands in
+  the netlist. Forcing keep on every flip-flop made the sign-off's random
+  comparison with the RTL fail in ``u_complex_mult.slice``, so it was not
+  done.
+* Two bits, ``u_locator.square_i_high[23]`` and ``square_q_high[23]``, are
+  not proved equal to the RTL by the sign-off's comparison; they rest on
+  its random runs, as it notes.

@@ -191,7 +191,7 @@ estimate_parasitics -placement
 report_corner_slacks "cts before repair"
 
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

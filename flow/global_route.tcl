@@ -74,7 +74,7 @@ tee -variable messages [list global_route -end_incremental -allow_congestion -ve
 check_overflow $messages "design repair"
 
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

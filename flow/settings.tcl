@@ -164,6 +164,11 @@ set sram_clock_taps     6
 
 set hold_margin         0.05
 
+# Routed and extracted, the locator's long nets read 0.18 ns worse than the
+# global-route estimate (-0.120 to -0.298 ns), so setup is repaired with
+# this margin after the tree and at global route
+set setup_margin        0.15
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------

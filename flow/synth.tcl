@@ -32,7 +32,9 @@ setattr -set keep 1 t:$clock_gate
 # Generic synthesis
 # ---------------------------------------------------------------------------
 
-synth -top $design -flatten -noabc
+# No state-machine recoding: the sign-off's comparison with the RTL finds no
+# partner for a recoded state register, and fails all that it steers
+synth -top $design -flatten -noabc -nofsm
 splitnets
 yosys rename -wire {t:$_*DFF*}
 opt_clean -purge
