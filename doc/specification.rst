@@ -644,12 +644,12 @@ frozen RTL, is given below; the first synthesis had given a die of
 =====================  ===============================
 Item                   Value
 =====================  ===============================
-logic cells            48,299 (701,106 um2)
+logic cells            44,641 (657,682 um2)
 macros                 6 (527,736 um2)
-core                   1,537.44 x 1,428.84 um
-die                    1,557.60 x 1,451.52 um
-die area               2,260,888 um2
-aspect                 1.076
+core                   1,537.44 x 1,379.70 um
+die                    1,557.60 x 1,402.38 um
+die area               2,184,347 um2
+aspect                 1.114
 utilization            55.9%
 =====================  ===============================
 
@@ -683,7 +683,9 @@ flops). No chain crosses a clock or ends on a synchronizer's first stage.
 6.6 RTL freeze
 --------------
 
-The RTL is frozen at commit 0fec15e. The only change after the trial
+The RTL is frozen at commit 0fec15e, and the outline above is derived from
+its synthesis with the synthesis script of commit 5d118d4, which turns off
+state-machine recoding. The only RTL change after the trial
 netlist came from the routed timing: at global route the locator's
 threshold selection and multiplier missed 7.30 ns by 0.395 ns
 (``u_locator.threshold_product[0][23]``), and the selected threshold is

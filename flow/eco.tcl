@@ -29,6 +29,9 @@ set eco_slew_margin 10
 # worse than the sign-off's
 set eco_setup_margin 0.02
 
+# Buffer for the pins that the extraction still finds over a limit
+set eco_buffer_cell sg13g2_buf_4
+
 set block [ord::get_db_block]
 set eco_dir $flow_dir/eco
 file mkdir $eco_dir
@@ -47,9 +50,69 @@ proc count_electrical {stage} {
     return $count
 }
 
+# Only new and resized cells move in legalization: the others are locked
+# around it and get their own status back after
+proc legalize_changed {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+            [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Pins over their slew or capacitance limit on the extraction, each as
+# {kind pin}
+proc electrical_violators {} {
+    tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+    set kind ""
+    set found {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^max (slew|capacitance)} $line -> word]} {
+            set kind $word
+        } elseif {$kind ne "" && [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend found [list $kind $pin]
+        }
+    }
+    return [lsort -unique $found]
+}
+
+proc buffer_electrical_violators {violators} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    foreach violator $violators {
+        lassign $violator kind name
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] ok x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        if {$kind eq "slew" && [$iterm isInputSignal]} {
+            insert_buffer -buffer_cell $::eco_buffer_cell -load_pins $pin -location $location \
+                -buffer_name eco_buffer_$count -net_name eco_net_$count
+        } else {
+            set loads [get_pins -of_objects $net -filter "direction == input"]
+            insert_buffer -buffer_cell $::eco_buffer_cell -net $net -load_pins $loads -location $location \
+                -buffer_name eco_buffer_$count -net_name eco_net_$count
+        }
+        puts "eco: buffer for $kind at $name"
+        incr count
+    }
+    puts "eco: $count buffers for slew and capacitance"
+}
+
 read_extraction before
 report_corner_slacks "eco before"
 count_electrical before
+set violators [electrical_violators]
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -75,22 +138,20 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# Only new and resized cells move in legalization: the others are locked
-# around it and get their own status back after
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $before
+global_route -end_incremental -verbose
+
+# The repair above times routed nets on the extraction but judges slew
+# and capacitance by wire-load models (EST-0027): in the first trial of
+# this stage an SRAM output still drove 67 fF (64) and two SRAM data
+# inputs, behind new hold buffers, switched in 0.84 ns (0.60). A repair on
+# global-route parasitics stopped on a moved pin (RSZ-0074). What the
+# extraction found over a limit before the repair gets a buffer of its own:
+# beside an input pin whose slew is over, or beside a driver whose load is
+# over
+global_route -start_incremental
+buffer_electrical_violators $violators
+legalize_changed $before
 
 # Every signal net is routed again on the updated guides. With the wires
 # of only the changed cells' nets cleared, the router met 40 other nets

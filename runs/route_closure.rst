@@ -122,3 +122,74 @@ constrained, exceptions, sdc and goals passed. The misses:
      - no built supply-source file, no recorded figures
      - this run was made outside the flow's own folder and without
        ``--record``
+
+5 Port buffers and the ECO stage (route-4)
+==========================================
+
+Global placement now puts a buffer on every switching port after scan
+stitching (commit e27df48), and a new ECO stage after detailed routing
+extracts the routed block at both corners, repairs slew, capacitance,
+setup and hold there, legalizes only the new and resized cells, routes
+every signal net again on the updated guides, repairs antennas and writes
+the final database. Its first trial kept the wires of unchanged nets and
+stopped in the router on 40 nets with diagonal segments (DRT-1010); the
+stage now clears every signal wire and keeps the guides.
+
+On route-4 (the netlist of route-3) global route read -0.120 ns and hold
++0.090 ns; detailed routing reached 0 markers in 12 iterations. The ECO
+stage read -0.298 ns and hold -0.040 ns on its own extraction (which
+scales capacitance by 1.12 at the slow corner), inserted 82 hold buffers,
+and after routing again read +0.054 ns and hold +0.093 ns slow, +0.021 ns
+fast. The routing from the updated guides, not the five cells resized for
+setup, made most of that gain.
+
+A sign-off run of route-4 on everything but the function, logic and deck
+checks (trial-b) passed slack in all twelve mode and corner items (setup
++0.177 ns, hold +0.030 ns), clocks, routing, antenna, power (51.3 mW), ir
+and lvs. Electrical still failed on three SRAM pins: two replica data
+inputs behind new hold buffers switched in 0.845 ns (0.595) and one
+replica output drove 64.8 fF (64). The ECO stage's repair judges slew and
+capacitance by wire-load models (EST-0027), and a repair on global-route
+parasitics stopped on a moved pin (RSZ-0074), so the stage now puts a
+buffer beside each pin that its extraction finds over a limit.
+
+6 Synthesis without recoding (route-5)
+======================================
+
+The comparison with the RTL failed in trial-a because synthesis had
+recoded the locator's state one-hot. With recoding off (commit 5d118d4)
+it passed on an unplaced netlist. The same commit repairs setup with a
+0.15 ns margin after the tree and at global route, since the routed
+locator nets had read 0.18 ns worse than their estimate. The new
+synthesis gave 44,641 logic cells (657,682 um2) and the outline of the
+RTL freeze: a core of 1,537.44 x 1,379.70 um and a die of
+1,557.60 x 1,402.38 um (2,184,347 um2), aspect 1.114.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold (ns), slow / fast
+     - Note
+   * - placement
+     - +0.061
+     - 0.000
+     - --
+     - ideal clocks
+   * - clock tree
+     - -0.116
+     - -1.797
+     - +0.039 / +0.033
+     - after repair
+   * - global route
+     - -0.172
+     - -0.172
+     - +0.073 / +0.050
+     - after repair, global-route parasitics
+   * - detailed route
+     - +0.018
+     - 0.000
+     - -0.080 / -0.079
+     - own extraction; 0 markers in 4 iterations
