@@ -90,8 +90,10 @@ $(eval $(call openroad_stage,detail_route,global_route.odb,flow/routing.tcl))
 
 # The ECO stage repairs the routed block on its extraction and ends in the
 # final database and DEF
-$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/detail_route.odb flow/eco.tcl flow/routing.tcl flow/extraction.tcl $(flow_common) FORCE
-	$(call stamp,$(FLOW_DIR)/detail_route.odb flow/eco.tcl flow/routing.tcl flow/extraction.tcl $(flow_common))
+eco_inputs = flow/routing.tcl flow/extraction.tcl flow/eco_common.tcl
+
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/detail_route.odb flow/eco.tcl $(eco_inputs) $(flow_common) FORCE
+	$(call stamp,$(FLOW_DIR)/detail_route.odb flow/eco.tcl $(eco_inputs) $(flow_common))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.stamp
 	$(call run_logged,$(OPENROAD) -no_init -no_splash -exit flow/eco.tcl,eco)

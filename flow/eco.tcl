@@ -6,12 +6,13 @@
 # across the SRAM rows and hold at the SRAM inputs read differently once
 # extracted. This stage times the routed block on its own extraction at
 # both corners, repairs slew, capacitance, setup and hold there, legalizes
-# only the new and resized cells, reroutes the nets that changed, repairs
-# antennas, fills, and writes the final database and DEF.
+# only the new and resized cells, routes the block again, repairs antennas,
+# fills, and writes the final database and DEF.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_scripts/extraction.tcl
 source $flow_scripts/routing.tcl
+source $flow_scripts/eco_common.tcl
 open_checkpoint detail_route {slow fast}
 set ::clock_tree_built 1
 read_constraints constraints/$design.flow.sdc
@@ -29,46 +30,17 @@ set eco_slew_margin 10
 # worse than the sign-off's
 set eco_setup_margin 0.02
 
+# Hold margin in ns. Routing every net again, clock nets too, moved hold
+# at the SRAM inputs by up to 0.08 ns: with 0.05 one data input ended
+# 0.030 ns short. A routed block admits no incremental route here (the
+# router stopped on diagonal segments of kept wires, DRT-1010), so the
+# margin has to cover the move
+set eco_hold_margin 0.12
+
 # Buffer for the pins that the extraction still finds over a limit
 set eco_buffer_cell sg13g2_buf_4
 
 set block [ord::get_db_block]
-set eco_dir $flow_dir/eco
-file mkdir $eco_dir
-
-proc read_extraction {tag} {
-    foreach {name spef} [write_corner_spefs {slow fast} $::eco_dir/$tag] {
-        read_spef -corner $name $spef
-    }
-}
-
-# Slew, capacitance and fanout over their limits, counted from the report
-proc count_electrical {stage} {
-    tee -variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-    set count [regexp -all {\(VIOLATED\)} $text]
-    puts "eco: $stage $count slew, capacitance and fanout violations"
-    return $count
-}
-
-# Only new and resized cells move in legalization: the others are locked
-# around it and get their own status back after
-proc legalize_changed {before} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-            [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-}
-
 # Pins over their slew or capacitance limit on the extraction, each as
 # {kind pin}
 proc electrical_violators {} {
@@ -136,7 +108,7 @@ global_route -start_incremental
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 legalize_changed $before
 global_route -end_incremental -verbose
