@@ -91,6 +91,56 @@ the worst hold slack. Each run has a short record in this folder.
      - -0.250
      - +0.100 slow, +0.050 fast
      - 0
-     - 9 router markers after 14 iterations, not finished
+     - 7 router markers (TopMetal1 shorts) from the 29th iteration, stopped
      - --
-     - first_route.rst
+     - first_route.rst, route_closure.rst
+   * - route-3
+     - 0fec15e
+     - detailed route (TopMetal1 guarded, locator operand registered)
+     - -0.120 at global route
+     - -0.492
+     - +0.090 slow, +0.051 fast at global route
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 48,299 cells, die 2.261 mm2
+     - route_closure.rst
+   * - trial-a
+     - 0fec15e
+     - whole sign-off of route-3
+     - -0.101
+     - --
+     - -0.014 slow, -0.009 fast
+     - --
+     - drc and lvs pass
+     - 51.2 mW
+     - route_closure.rst
+   * - route-4
+     - e27df48
+     - ECO stage (port buffers added)
+     - +0.054 (own extraction)
+     - 0.000
+     - +0.093 slow, +0.021 fast
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 48,299 cells
+     - route_closure.rst
+   * - trial-b
+     - e27df48
+     - sign-off of route-4 without function, logic and drc
+     - +0.177
+     - 0.000
+     - +0.030
+     - --
+     - lvs pass; 3 SRAM pins over slew or load
+     - 51.3 mW
+     - route_closure.rst
+   * - route-5
+     - 5d118d4
+     - detailed route, synthesis without recoding
+     - +0.018 (own extraction, before ECO)
+     - 0.000
+     - -0.080 slow, -0.079 fast before ECO
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 44,641 cells, die 2.184 mm2
+     - route_closure.rst
