@@ -144,3 +144,13 @@ the worst hold slack. Each run has a short record in this folder.
      - 0 router markers, 0 antenna nets
      - 44,641 cells, die 2.184 mm2
      - route_closure.rst
+   * - signoff-1
+     - a1cd106
+     - ECO (hold margin 0.12 ns) and the whole sign-off, both modes
+     - +0.325
+     - 0.000
+     - +0.309 slow, +0.116 fast
+     - 0
+     - drc, lvs, router and antenna clean; SIGNOFF PASS
+     - 44,616 cells, die 2.184 mm2, 51.1 mW
+     - route_closure.rst, signoff-1.rst

@@ -193,3 +193,44 @@ RTL freeze: a core of 1,537.44 x 1,379.70 um and a die of
      - 0.000
      - -0.080 / -0.079
      - own extraction; 0 markers in 4 iterations
+
+7 ECO and sign-off (route-5, signoff-1)
+=======================================
+
+The first ECO run on route-5 ended with setup +0.038 ns and one SRAM data
+input 0.030 ns short of hold (``u_work_bank0`` ``B_DIN[17]``): routing
+every net again, clock nets too, had moved it by 0.08 ns from the repair's
+0.05 ns margin. A hold-only stage that routed just the new buffers' nets
+stopped in the router on diagonal segments of kept wires (DRT-1010), so
+the ECO stage now repairs hold with a 0.12 ns margin instead (commit
+107f0a6). Its second run inserted 145 hold buffers and 4 buffers at SRAM
+pins over their slew or load limit, and after routing read setup +0.094 ns,
+hold +0.296 ns slow and +0.106 ns fast, with no slew, load or fanout over
+its limit, no router marker and no antenna net.
+
+In the same pass the project's scan shift check failed on the routed
+netlist: three chains lost about half their bits, because in the
+zero-delay simulation a flop behind more clock buffers took its
+neighbour's new value. The simulated netlist now has the clock buffers
+taken out, and all eight chains shift with no mismatch.
+
+``make signoff`` then ran the project's checks (all pass) and the whole
+sign-off run with ``--record``: SIGNOFF PASS, 30 checks passed, frozen,
+levels, faults and record not applicable (record, because this run wrote
+the recorded figures). The excerpt is in signoff-1.rst. Main figures:
+
+=============================  ================================
+Figure                         Value
+=============================  ================================
+setup slack, func              +0.325 ns slow, +1.214 ns fast
+hold slack                     +0.116 ns fast, +0.309 ns slow
+clock latency, skew            2.10 ns, 0.41 ns (slow)
+power                          51.1 mW
+IR drop                        0.10% (1.2 mV)
+logic cells, placed cells      44,616, 57,807
+utilization, routed            67.1%
+wire length                    2.37 m, 348,129 vias
+drc, lvs, router, antenna      clean
+=============================  ================================
+
+The picture in this folder (layout.png) is the GDS of this run.
