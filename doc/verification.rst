@@ -30,8 +30,9 @@ ddc               one sample in 13 cycles without hold-off, output pauses
                   a dropped first sample, pulses ended by the next first
                   sample
 surface           window placement, clipped and short windows, peak at the
-                  window edges, a moving peak, every threshold bit,
-                  subtraction at the pulse edges
+                  window edges, a moving peak, every threshold bit, all
+                  three thresholds on the boundary with the peak on even
+                  and odd gates, subtraction at the pulse edges
 ahb               register map and reset values, wait states, every ERROR
                   case, memory windows, accesses that meet the engine and
                   the subtractor
@@ -112,6 +113,14 @@ FINISH in the locator                      and gate counts are equal, so the
 ``track_peak`` updated in IDLE             the power pipeline is never valid
                                            in IDLE
 =========================================  ==================================
+
+The mutant that inverts bit 6 of the locator's copy of ``THRESHOLD2`` (bit
+6 of 48 in ``u_locator.threshold``) at the register's input is caught by the
+surface run. The inverted input flips the bit in every locator clock cycle,
+so the copy is wrong only in alternate cycles. The run's pulses for single
+threshold bits in which bit 6 decides the index all have their peak on an
+odd gate and miss it, while the pulses with all three thresholds on the
+boundary fail with it wherever the peak is on an even gate.
 
 4 Not checked
 =============

@@ -802,6 +802,40 @@ def case_surface():
         case.pulse(samples, f"F{12 + number}")
         number += 1
 
+    # All three thresholds on the boundary: the largest value that holds
+    # (index 3) or the smallest that fails (index 0), so that an error of
+    # 64 LSB toward the boundary in any one of them moves the index. Bit 6
+    # is clear in the first kind and set in the second, so an inverted bit 6
+    # is such an error. The peaks fall on even and odd gates in the first
+    # two blocks, since an error can depend on the cycle of the decision.
+    layouts = [(150, 60), (320, 220)]
+    sides = [(0, 0, 3), (1, 1, 0)]
+    for count, window_start in layouts:
+        for offset, bit, index in sides:
+            for parity in (0, 1):
+                while True:
+                    gate = int(rng.integers(window_start + 10, window_start + 50))
+                    positions = [peak(gate, complex(*rng.uniform(12000, 25000, 2) * rng.choice([-1, 1], 2))),
+                                 peak(gate + int(rng.choice([-1, 1])),
+                                      complex(*rng.uniform(-11000, 11000, 2)))]
+                    samples = spikes(rng, count, positions)
+                    gates = []
+                    for block in range((count + 191) // 192):
+                        gates += model.process_block(model.block_samples(samples, block),
+                                                     replica.words, 0)[0][64:]
+                    found = model.locate(gates[:count], window_start, 64, (0, 0, 0))
+                    powers = [model.power(gates[found["peak"] + k]) for k in (-1, 0, 1)]
+                    value = (powers[2] - powers[0]) * 32768 // powers[1] + offset
+                    if found["peak"] % 2 == parity and (value >> 6) & 1 == bit \
+                            and -32768 + 64 <= value <= 32767 - 64:
+                        break
+
+                first(window_start, 64, limits=(value, value, value))
+                case.pulse(samples, f"F{12 + number}")
+                located(found["peak"])
+                assert case.model.last_detail["surface"]["index"] == index
+                number += 1
+
     case.sync(outputs=True)
     case.end()
     return case
