@@ -9,7 +9,10 @@ Harlech-PCP runs
 Every run that decided something is listed below, newest last. Timing is
 at the slow corner (1.08 V, 125 C) with 5% OCV unless a column says
 otherwise. WNS and TNS are setup figures in the ``func`` mode, and hold is
-the worst hold slack. Each run has a short record in this folder.
+the worst hold slack. Each run has a short record in this folder, named in
+the last column by its title: Run record: trial netlist; Run record: clock
+tree and routing; Route closure and first sign-off runs; Sign-off run
+NAME.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +36,7 @@ the worst hold slack. Each run has a short record in this folder.
      - --
      - --
      - 45,598 cells, 0.667 mm2
-     - trial_netlist.rst
+     - Trial netlist
    * - synth-b2
      - 87e99dc
      - synthesis
@@ -43,7 +46,7 @@ the worst hold slack. Each run has a short record in this folder.
      - --
      - --
      - 58,304 cells, 0.839 mm2
-     - trial_netlist.rst
+     - Trial netlist
    * - place-1
      - 87e99dc
      - detailed placement
@@ -53,7 +56,7 @@ the worst hold slack. Each run has a short record in this folder.
      - --
      - --
      - die 2.202 mm2
-     - trial_netlist.rst
+     - Trial netlist
    * - cts-1
      - 0911b0c
      - clock tree
@@ -63,7 +66,7 @@ the worst hold slack. Each run has a short record in this folder.
      - --
      - --
      - 45,686 cells
-     - first_route.rst
+     - Clock tree and routing
    * - route-0
      - before 0911b0c
      - global route (signals to Metal5)
@@ -73,7 +76,7 @@ the worst hold slack. Each run has a short record in this folder.
      - 2,884
      - --
      - --
-     - first_route.rst
+     - Clock tree and routing
    * - route-1
      - 0911b0c
      - global route (signals to TopMetal1); detailed route started
@@ -83,7 +86,7 @@ the worst hold slack. Each run has a short record in this folder.
      - 0
      - 47 router markers (Metal4 shorts to SRAM supplies), stopped
      - --
-     - first_route.rst
+     - Clock tree and routing
    * - route-2
      - 89f22ff
      - global route with Metal4 closed over the SRAMs; detailed route running
@@ -93,7 +96,7 @@ the worst hold slack. Each run has a short record in this folder.
      - 0
      - 7 router markers (TopMetal1 shorts) from the 29th iteration, stopped
      - --
-     - first_route.rst, route_closure.rst
+     - Clock tree and routing; Route closure
    * - route-3
      - 0fec15e
      - detailed route (TopMetal1 guarded, locator operand registered)
@@ -103,7 +106,7 @@ the worst hold slack. Each run has a short record in this folder.
      - 0
      - 0 router markers, 0 antenna nets
      - 48,299 cells, die 2.261 mm2
-     - route_closure.rst
+     - Route closure
    * - trial-a
      - 0fec15e
      - whole sign-off of route-3
@@ -113,7 +116,7 @@ the worst hold slack. Each run has a short record in this folder.
      - --
      - drc and lvs pass
      - 51.2 mW
-     - route_closure.rst
+     - Route closure
    * - route-4
      - e27df48
      - ECO stage (port buffers added)
@@ -123,7 +126,7 @@ the worst hold slack. Each run has a short record in this folder.
      - 0
      - 0 router markers, 0 antenna nets
      - 48,299 cells
-     - route_closure.rst
+     - Route closure
    * - trial-b
      - e27df48
      - sign-off of route-4 without function, logic and drc
@@ -133,7 +136,7 @@ the worst hold slack. Each run has a short record in this folder.
      - --
      - lvs pass; 3 SRAM pins over slew or load
      - 51.3 mW
-     - route_closure.rst
+     - Route closure
    * - route-5
      - 5d118d4
      - detailed route, synthesis without recoding
@@ -143,7 +146,7 @@ the worst hold slack. Each run has a short record in this folder.
      - 0
      - 0 router markers, 0 antenna nets
      - 44,641 cells, die 2.184 mm2
-     - route_closure.rst
+     - Route closure
    * - signoff-1
      - a1cd106
      - ECO (hold margin 0.12 ns) and the whole sign-off, both modes
@@ -153,4 +156,14 @@ the worst hold slack. Each run has a short record in this folder.
      - 0
      - drc, lvs, router and antenna clean; SIGNOFF PASS
      - 44,616 cells, die 2.184 mm2, 51.1 mW
-     - route_closure.rst, signoff-1.rst
+     - Route closure; Sign-off run signoff-1
+   * - signoff-3
+     - a53875d
+     - whole sign-off after the new surface test, both modes
+     - +0.325
+     - 0.000
+     - +0.309 slow, +0.116 fast
+     - 0
+     - drc, lvs, router and antenna clean; SIGNOFF PASS
+     - mutants 29 of 30 caught
+     - Route closure; Sign-off run signoff-3

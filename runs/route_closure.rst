@@ -217,7 +217,8 @@ taken out, and all eight chains shift with no mismatch.
 ``make signoff`` then ran the project's checks (all pass) and the whole
 sign-off run with ``--record``: SIGNOFF PASS, 30 checks passed, frozen,
 levels, faults and record not applicable (record, because this run wrote
-the recorded figures). The excerpt is in signoff-1.rst. Main figures:
+the recorded figures). The excerpt is the record "Sign-off run signoff-1" in this folder. Main
+figures:
 
 =============================  ================================
 Figure                         Value
@@ -233,4 +234,16 @@ wire length                    2.37 m, 348,129 vias
 drc, lvs, router, antenna      clean
 =============================  ================================
 
-The picture in this folder (layout.png) is the GDS of this run.
+The layout picture in this folder is the GDS of this run.
+
+8 Sign-off after the new bench test (signoff-3)
+===============================================
+
+The mutant check of signoff-1 had one survivor without a reason: bit 6 of
+the locator's copy of THRESHOLD2 inverted at the register's input. Eight
+boundary pulses added to the surface run catch it (commit a53875d;
+Harlech-PCP verification, section 3). The whole sign-off run on the same
+layout at that commit, with ``--record``, gave SIGNOFF PASS again, with
+mutants caught rising from 28 to 29 of 30 (96.7%) and every other figure
+as in signoff-1. Its excerpt is the record "Sign-off run signoff-3" in
+this folder.
