@@ -290,6 +290,7 @@ def pulse_case(results, name, samples, taps, mask):
 
     pcp.write(model.ADDRESS_CTRL, model.CTRL_ENABLE)
     pcp.write(model.ADDRESS_IFFT_MASK, mask)
+    pcp.write(model.ADDRESS_COMMIT, 1)
     pcp.strobe()
     words = pcp.pulse(samples)
     gates = to_complex([data for data, tuser, _ in words if not tuser])

@@ -23,16 +23,17 @@ Op    Name     Argument and data
 2     READ     as WRITE, with 23 data not compared; data is the expected
                read data under the MASK
 3     STROBE   0 given during a compute reset and ignored, 1 no wait of
-               200 ns after a configuration write, 2 given at the fourth clk
-               edge after rst_n rises and ignored
+               200 ns after a configuration write or commit, 2 given at the
+               fourth clk edge after rst_n rises and ignored
 4     SAMPLE   0 tuser, 1 tlast, 2 the pulse starts no packet, 3 offered in
                the cycle after the sample before it, 4 the sample is
                offered 27:8 times, with tuser, no packet and bit 3 on the
                first and tlast on the last; data is the sample
 5     EXPECT   0 tuser, 1 tlast, 2 a run of up to data gates of unknown
                length, 3 data not compared, 4 the run has exactly data
-               gates, 5 every gate of the run is zero; data is the m_axis
-               word
+               gates, 5 every gate of the run is zero, 6 word of the first
+               and 7 of the second of two packets, either of which may
+               come; data is the m_axis word
 6     MASK     data is the compare mask of the next READ or EXPECT
 7     WAIT     0 counts hclk instead of clk cycles; data is the count
 8     SYNC     0 all samples sent, 1 all output words seen, 2 at most data
@@ -67,6 +68,7 @@ overflow bits itself from the strobes, samples and gates that it saw.
 """
 
 import argparse
+import copy
 import os
 import sys
 
@@ -130,6 +132,7 @@ ADDRESS_WIN_OFFSET = model.ADDRESS_WIN_OFFSET
 ADDRESS_WIN_WIDTH  = model.ADDRESS_WIN_WIDTH
 ADDRESS_THRESHOLD  = [model.ADDRESS_THRESHOLD0, model.ADDRESS_THRESHOLD1, model.ADDRESS_THRESHOLD2]
 ADDRESS_STATUS     = model.ADDRESS_STATUS
+ADDRESS_COMMIT     = model.ADDRESS_COMMIT
 CONFIG_ADDRESSES   = sorted(model.REGISTER_FIELDS)
 
 ENABLE      = model.CTRL_ENABLE
@@ -217,12 +220,18 @@ class Case:
         for address, threshold in zip(ADDRESS_THRESHOLD, thresholds):
             self.write(address, threshold & 0xFFFF)
         self.write(ADDRESS_CTRL, ctrl)
+        self.commit()
+
+    def commit(self, value=1):
+        self.write(ADDRESS_COMMIT, value)
 
     def first_set(self, ctrl):
         """A strobe with ENABLE clear, so that the next set is a first one."""
         self.write(ADDRESS_CTRL, ctrl & ~ENABLE)
+        self.commit()
         self.strobe()
         self.write(ADDRESS_CTRL, ctrl)
+        self.commit()
 
     def load_replica(self, half, words):
         for bin_index, word in enumerate(words):
@@ -272,10 +281,30 @@ class Case:
             if name == first_name:
                 self.model.strobe()
 
-    def expect(self, data, tuser, tlast, mask=0xFFFF_FFFF):
+    def expect(self, data, tuser, tlast, mask=0xFFFF_FFFF, choice=0):
         if mask != 0xFFFF_FFFF:
             self.emit(OP_MASK, 0, mask)
-        self.emit(OP_EXPECT, int(tuser) | (int(tlast) << 1), data)
+        argument = int(tuser) | (int(tlast) << 1) | ((1 << (5 + choice)) if choice else 0)
+        self.emit(OP_EXPECT, argument, data)
+
+    def pulse_either(self, samples, name, earlier):
+        """A pulse that may take the set of the model earlier or of the case's model.
+
+        Both expected packets are given, and the case's model goes on as if
+        the pulse had taken its own set.
+        """
+        samples = [int(s) & 0xFFFF_FFFF for s in samples]
+        self.samples(samples)
+        earlier.strobe()
+        packets = [earlier.pulse(samples), self.model.pulse(samples)]
+        assert all(packets), f"{name}: no pending set"
+        assert packets[0] != packets[1], f"{name}: the two sets give the same packet"
+        for choice, words in enumerate(packets):
+            for data, tuser, tlast in words:
+                self.expect(data, tuser, tlast, choice=choice + 1)
+        detail = self.model.last_detail
+        self.pulses.append((name, len(samples), f"number {detail['config']['pulse_number']}, "
+                            f"old or new committed set"))
 
     def pulse(self, samples, name, dropped=False, takes_set=False, loose=False, closed=True):
         """Samples of one pulse and the words that it must give.
@@ -507,8 +536,25 @@ def spikes(rng, count, positions, noise=30.0):
 # Cases
 # ---------------------------------------------------------------------------
 
+BLOCK_GATES  = 192
+WINDOW_REACH = 126
+
+
+def moved_surface(radar, rng, old_peak, new_peak, amplitude, count=1024, noise=20.0):
+    """Samples whose peak moves from old_peak to new_peak.
+
+    The old echo stays at 0.9 of the new one's amplitude, so it holds the
+    running peak until the new echo's main lobe.
+    """
+    n = np.arange(count)
+    signal = amplitude * chirp(n - (new_peak - radar.delay), radar.sweep)
+    signal = signal + 0.9 * amplitude * chirp(n - (old_peak - radar.delay), radar.sweep)
+    signal = signal + noise * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+    return quantize(signal)
+
+
 def case_workload():
-    case = Case("workload", "back-to-back 1,024-gate pulses at full input rate", 101)
+    case = Case("workload", "1,024-gate pulses at full input rate, fixed and moving surface", 101)
     radar = Radar(0.8)
     case.junk(False)
     case.power_up()
@@ -516,10 +562,12 @@ def case_workload():
     case.load_templates(radar.templates)
     case.configure(ENABLE | SUBTRACT | HOLD_OFF, mask=0x03, window_start=250, window_offset=24,
                    window_width=64, thresholds=radar.thresholds)
+    case.write(model.ADDRESS_COMMIT, 1)
     case.full_rate()
     case.ready(READY_HIGH)
     case.scene(SCENE_FIGURES, flag=True)
 
+    # Fixed surface
     amplitude = radar.amplitude(12000, 0x03)
     for index, surface in enumerate((220, 223, 221)):
         if index:
@@ -527,6 +575,40 @@ def case_workload():
         case.strobe()
         samples = radar.echo(case.rng, 1024, surface, amplitude, fraction=0.3 * index, clouds=12)
         case.pulse(samples, f"W{index + 1}")
+
+    # Moving surface. Each window starts one gate before the previous peak,
+    # where a weaker echo holds the running peak, and the new peak is the
+    # window's second-last gate, so the locator releases about 125 held
+    # gates before it takes the last window gate. That gate comes early in
+    # the read-out of blocks 2 to 5; between them a pulse moves the peak by
+    # 67 gates to place the next window.
+    case.sync(outputs=True)
+    case.write(ADDRESS_WIN_WIDTH, 128)
+    case.write(ADDRESS_WIN_OFFSET, 1)
+    case.write(model.ADDRESS_COMMIT, 1)
+
+    old_peak = case.model.last_peak
+    lag = old_peak + WINDOW_REACH - 2 * BLOCK_GATES
+    assert 0 < lag < 32, f"last window gate {lag} gates into block 2"
+    peaks = []
+    for block in (2, 3, 4, 5):
+        window_end = block * BLOCK_GATES + lag
+        if peaks:
+            peaks.append(window_end - WINDOW_REACH)
+        peaks.append(window_end - 1)
+
+    for index, new_peak in enumerate(peaks):
+        if index:
+            case.sync(outputs=True)
+        case.strobe()
+        samples = moved_surface(radar, case.rng, old_peak, new_peak, amplitude)
+        case.pulse(samples, f"M{index + 1}")
+        detail = case.model.last_detail
+        surface = detail["surface"]
+        powers = [model.power(word) for word in detail["uncorrected"][old_peak:new_peak]]
+        assert surface["window_start"] == old_peak - 1 and surface["peak"] == new_peak, surface
+        assert int(np.argmax(powers)) == 0, f"M{index + 1}: running peak leaves gate {old_peak}"
+        old_peak = new_peak
 
     case.sync(outputs=True)
     case.scene(SCENE_FIGURES)
@@ -557,6 +639,7 @@ def case_ddc():
     # and the next pulse loses its first sample and is dropped whole
     case.first_set(ENABLE | SUBTRACT)
     case.write(ADDRESS_WIN_START, 1000)
+    case.commit()
     case.ready(READY_LOW)
     case.strobe()
     case.pulse(radar.echo(case.rng, 640, 100, 500.0, clouds=3), "D2", loose=True)
@@ -574,6 +657,7 @@ def case_ddc():
 
     # The next pulse skips the number of the dropped one
     case.write(ADDRESS_WIN_START, 40)
+    case.commit()
     case.strobe()
     case.pulse(radar.echo(case.rng, 150, 10, radar.amplitude(8000, 0x03), clouds=2), "D4")
     case.strobe()
@@ -593,6 +677,27 @@ def case_ddc():
                           f"D{7 + 2 * index}",
                           radar.echo(case.rng, 40, 5, radar.amplitude(8000, 0x03), clouds=1),
                           f"D{8 + 2 * index}", behind)
+    case.sync(outputs=True)
+    case.wait(STATUS_WAIT, hclk=True)
+    case.write(ADDRESS_STATUS, STATUS_STICKY)
+    case.status(0)
+
+    # Four short pulses fill the pulse table before the engine ends the
+    # first, so the fifth is dropped whole and its number is skipped. The
+    # first set keeps the windows at WIN_START.
+    case.first_set(ENABLE | SUBTRACT)
+    for index in range(4):
+        case.strobe()
+        case.pulse(radar.echo(case.rng, 6, 0, 2000.0, clouds=0), f"D{13 + index}")
+    case.strobe()
+    case.pulse(radar.echo(case.rng, 6, 0, 2000.0, clouds=0), "D17", dropped=True, takes_set=True)
+    case.sync(inputs=True)
+    case.sync(outputs=True)
+    case.wait(STATUS_WAIT, hclk=True)
+    case.status(STATUS_OVERRUN | STATUS_OVERFLOW)
+    case.write(ADDRESS_STATUS, STATUS_STICKY)
+    case.strobe()
+    case.pulse(radar.echo(case.rng, 150, 10, radar.amplitude(8000, 0x03), clouds=2), "D18")
     case.sync(outputs=True)
     case.end()
     return case
@@ -896,10 +1001,19 @@ def case_ahb():
             case.write(address, value, posted=True)
             case.read(address)
 
+    # COMMIT answers OKAY without wait, reads 0 and leaves the registers as written
+    for value in (0xFFFF_FFFF, 0, int(rng.integers(0, 1 << 32))):
+        case.write(ADDRESS_COMMIT, value, posted=True)
+        case.read(ADDRESS_COMMIT, 0)
+    for address in CONFIG_ADDRESSES:
+        case.read(address)
+    case.write(ADDRESS_COMMIT, 0, response=ERROR, size=1)
+    case.read(ADDRESS_COMMIT + 2, response=ERROR)
+
     # Read-only and unused addresses
     case.write(ADDRESS_ID, 0xFFFF_FFFF)
     case.read(ADDRESS_ID)
-    for address in (0x028, 0x200, 0x3FC):
+    for address in (0x02C, 0x200, 0x3FC):
         case.write(address, 0xFFFF_FFFF)
         case.read(address, 0)
 
@@ -951,6 +1065,7 @@ def case_ahb():
 
     # STATUS: MISSED, then write-one-to-clear bit by bit
     case.write(ADDRESS_CTRL, 0)
+    case.commit()
     case.strobe()
     case.full_rate()
     case.pulse([0x0001_0001] * 5, "A1", dropped=True)
@@ -1061,6 +1176,7 @@ def case_reset_compute():
     case.write(replica_address(3, 1), 0x0BAD_0BAD, response=ERROR)
     case.read(replica_address(3, 0), response=ERROR)
     case.write(ADDRESS_WIN_START, 61)
+    case.commit()
     case.read(ADDRESS_WIN_START)
     case.read(ADDRESS_ID)
     case.wait(100)
@@ -1216,7 +1332,7 @@ def case_reset_sweep():
 
 
 def case_review():
-    case = Case("review", "strobe during a compute reset, strobe just after a write", 110)
+    case = Case("review", "strobe in a compute reset, strobe timing against commits, window recovery", 110)
     radar_a = Radar(0.8)
     radar_b = Radar(0.5)
     case.power_up()
@@ -1255,9 +1371,80 @@ def case_review():
     case.pulse(radar_b.echo(case.rng, 150, 14, radar_b.amplitude(9000, 0xF0), clouds=2), "V3")
     case.sync(outputs=True)
     case.write(ADDRESS_IFFT_MASK, 0x01)
+    case.commit()
     case.strobe()
     case.pulse(radar_b.echo(case.rng, 100, 14, radar_b.amplitude(9000, 0x01), clouds=2), "V4")
     case.sync(outputs=True)
+
+    # A strobe between two writes that belong together takes the committed
+    # set, which holds neither write; the strobe after the commit takes both.
+    # The strobe comes 400 ns after the first write, so a design that copies
+    # each write gives the pulse a mixed set.
+    case.strobe_gap(8)
+    case.first_set(ENABLE | SUBTRACT)
+    case.configure(ENABLE | SUBTRACT, mask=0x03, window_start=50, window_offset=20,
+                   window_width=64, thresholds=radar_a.thresholds)
+    sets = {0: (radar_a, 0x03), 1: (radar_b, 0x3F)}
+    for number, (first, second) in enumerate(((ADDRESS_CTRL, ADDRESS_IFFT_MASK),
+                                              (ADDRESS_IFFT_MASK, ADDRESS_CTRL))):
+        old, new = number, 1 - number
+        values = {ADDRESS_CTRL: ENABLE | SUBTRACT | (REPLICA_SEL if new else 0),
+                  ADDRESS_IFFT_MASK: sets[new][1]}
+        case.write(first, values[first])
+        case.wait(40, hclk=True)
+        case.strobe()
+        radar, mask = sets[old]
+        case.pulse(radar.echo(case.rng, 150, 14, radar.amplitude(9000, mask), clouds=2),
+                   f"V{5 + 2 * number}")
+        case.write(second, values[second])
+        case.commit()
+        case.sync(outputs=True)
+        case.strobe()
+        radar, mask = sets[new]
+        case.pulse(radar.echo(case.rng, 150, 14, radar.amplitude(9000, mask), clouds=2),
+                   f"V{6 + 2 * number}")
+        case.sync(outputs=True)
+
+    # Window recovery: pulses of 1,024 gates track a surface near gate 1,000,
+    # and the shorter pulses after them end before the tracked window. The
+    # first of them finds no surface, and the next one searches from the
+    # committed WIN_START without a first set.
+    case.first_set(ENABLE | SUBTRACT)
+    case.configure(ENABLE | SUBTRACT, mask=0x03, window_start=960, window_offset=64,
+                   window_width=96, thresholds=radar_a.thresholds)
+    amplitude = radar_a.amplitude(10000, 0x03)
+    for index, (count, surface) in enumerate(((1024, 937), (1024, 938), (900, 697), (900, 698),
+                                              (900, 696))):
+        if count == 900 and index == 2:
+            case.write(ADDRESS_WIN_START, 700)
+            case.commit()
+        case.strobe()
+        case.pulse(radar_a.echo(case.rng, count, surface, amplitude, clouds=4), f"V{9 + index}")
+        case.sync(outputs=True)
+        found = case.model.last_detail["surface"]
+        assert found["found"] == (index != 2), f"V{9 + index}: surface {found}"
+
+    # A commit less than 200 ns before a strobe gives the pulse the whole old
+    # set or the whole new one. The new set is written 400 ns before its
+    # commit, so a design that copies each write has taken all of it.
+    sets = [dict(ctrl=ENABLE | SUBTRACT, mask=0x03, window_start=50),
+            dict(ctrl=ENABLE | SUBTRACT | REPLICA_SEL, mask=0x3F, window_start=56)]
+    for step, delay in enumerate((0, 5, 10, 15, 20, 25)):
+        old, new = sets[step % 2], sets[1 - step % 2]
+        case.first_set(old["ctrl"])
+        case.configure(old["ctrl"], mask=old["mask"], window_start=old["window_start"],
+                       window_offset=20, window_width=64, thresholds=radar_a.thresholds)
+        case.write(ADDRESS_CTRL, new["ctrl"])
+        case.write(ADDRESS_IFFT_MASK, new["mask"])
+        case.write(ADDRESS_WIN_START, new["window_start"])
+        case.wait(40, hclk=True)
+        earlier = copy.deepcopy(case.model)
+        case.commit()
+        case.wait(delay)
+        case.strobe(no_wait=True)
+        case.pulse_either(radar_a.echo(case.rng, 100, 14, radar_a.amplitude(9000, 0x03), clouds=2),
+                          f"V{14 + step}", earlier)
+        case.sync(outputs=True)
     case.end()
     return case
 

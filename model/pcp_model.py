@@ -378,6 +378,7 @@ ADDRESS_THRESHOLD0 = 0x018
 ADDRESS_THRESHOLD1 = 0x01C
 ADDRESS_THRESHOLD2 = 0x020
 ADDRESS_STATUS     = 0x024
+ADDRESS_COMMIT     = 0x028
 TEMPLATE_BASE      = 0x400
 REPLICA_BASE       = 0x800
 ADDRESS_LIMIT      = 0x1000
@@ -439,6 +440,7 @@ class HarlechPcp:
     # Resets
     def fabric_reset(self):
         self.registers = {name: 0 for name, _ in REGISTER_FIELDS.values()}
+        self.committed = dict(self.registers)
 
     def compute_reset(self):
         """Clear the compute state; returns the reset record word."""
@@ -470,6 +472,8 @@ class HarlechPcp:
         elif address in REGISTER_FIELDS:
             name, mask = REGISTER_FIELDS[address]
             self.registers[name] = data & mask
+        elif address == ADDRESS_COMMIT:
+            self.committed = dict(self.registers)
         return result
 
     def read(self, address):
@@ -490,9 +494,10 @@ class HarlechPcp:
 
     # Pulse configuration
     def strobe(self):
-        """An accepted pulse_strobe, with the shadow already copied."""
+        """An accepted pulse_strobe, with the committed set already copied."""
         self.strobe_count = (self.strobe_count + 1) & 0xFFFF
-        ctrl = self.registers["ctrl"]
+        committed = self.committed
+        ctrl = committed["ctrl"]
 
         if not ctrl & CTRL_ENABLE:
             self.pending = None
@@ -503,13 +508,13 @@ class HarlechPcp:
             "pulse_number":   self.strobe_count,
             "replica_select": 1 if ctrl & CTRL_REPLICA_SEL else 0,
             "subtract":       bool(ctrl & CTRL_SUBTRACT),
-            "ifft_mask":      self.registers["ifft_mask"],
-            "window_start":   self.registers["window_start"],
-            "window_offset":  self.registers["window_offset"],
-            "window_width":   self.registers["window_width"],
-            "thresholds":     (self.registers["threshold0"],
-                               self.registers["threshold1"],
-                               self.registers["threshold2"]),
+            "ifft_mask":      committed["ifft_mask"],
+            "window_start":   committed["window_start"],
+            "window_offset":  committed["window_offset"],
+            "window_width":   committed["window_width"],
+            "thresholds":     (committed["threshold0"],
+                               committed["threshold1"],
+                               committed["threshold2"]),
         }
 
     # Pulse processing
@@ -556,8 +561,7 @@ class HarlechPcp:
         else:
             window_start = max(0, self.last_peak - config["window_offset"])
         surface = locate(gates, window_start, config["window_width"], config["thresholds"])
-        if surface["found"]:
-            self.last_peak = surface["peak"]
+        self.last_peak = surface["peak"] if surface["found"] else None
 
         # Subtraction
         corrected = gates

@@ -60,7 +60,7 @@ module harlech_pcp
   logic          compute_in_reset;
 
   shadow_t       fabric_shadow;
-  logic          shadow_changed;
+  logic          commit;
   shadow_t       shadow;
   logic          shadow_valid;
   logic [2:0]    status_set;
@@ -114,6 +114,7 @@ module harlech_pcp
   logic          buffer_write;
   logic [7:0]    buffer_write_address;
   logic [31:0]   buffer_write_data;
+  logic          buffer_grant;
 
   logic          gate_valid;
   logic          gate_ready;
@@ -201,7 +202,7 @@ module harlech_pcp
     .hrdata            (hrdata),
     .compute_in_reset  (compute_in_reset),
     .fabric_shadow     (fabric_shadow),
-    .shadow_changed    (shadow_changed),
+    .commit            (commit),
     .status_set        (status_set),
     .memory_start      (fabric_memory_start),
     .memory_write      (fabric_memory_write),
@@ -219,7 +220,7 @@ module harlech_pcp
     .hresetn          (hresetn),
     .compute_in_reset (compute_in_reset),
     .fabric_shadow    (fabric_shadow),
-    .shadow_changed   (shadow_changed),
+    .commit           (commit),
     .clk              (clk),
     .rst_sync_n       (rst_sync_n),
     .fabric_in_reset  (fabric_in_reset),
@@ -314,6 +315,7 @@ module harlech_pcp
     .buffer_write         (buffer_write),
     .buffer_write_address (buffer_write_address),
     .buffer_write_data    (buffer_write_data),
+    .buffer_grant         (buffer_grant),
     .processing_pulse     (processing_pulse),
     .processing_replica   (processing_replica),
     .processing_mask      (processing_mask),
@@ -341,6 +343,7 @@ module harlech_pcp
     .buffer_write         (buffer_write),
     .buffer_write_address (buffer_write_address),
     .buffer_write_data    (buffer_write_data),
+    .buffer_grant         (buffer_grant),
     .processing_pulse     (processing_pulse),
     .processing_replica   (processing_replica),
     .processing_mask      (processing_mask),

@@ -23,7 +23,7 @@ module pcp_ahb_slave
   // Configuration and status
   input  logic        compute_in_reset,
   output shadow_t     fabric_shadow,
-  output logic        shadow_changed,
+  output logic        commit,
   input  logic [2:0]  status_set,
 
   // Memory window crossing
@@ -52,6 +52,7 @@ module pcp_ahb_slave
   localparam logic [7:0]  INDEX_THRESHOLD1 = 8'd7;
   localparam logic [7:0]  INDEX_THRESHOLD2 = 8'd8;
   localparam logic [7:0]  INDEX_STATUS     = 8'd9;
+  localparam logic [7:0]  INDEX_COMMIT     = 8'd10;
 
   localparam logic [31:0] ID_VALUE         = 32'h5043_5001;
   localparam logic [2:0]  SIZE_WORD        = 3'b010;
@@ -197,7 +198,7 @@ module pcp_ahb_slave
 
   assign index          = address[9:2];
   assign register_write = (state == WRITE);
-  assign shadow_changed = register_write && (index >= INDEX_CTRL) && (index <= INDEX_THRESHOLD2);
+  assign commit         = register_write && (index == INDEX_COMMIT);
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// pcp_config_cdc.sv   Shadow set copy to the compute domain
+// pcp_config_cdc.sv   Committed set and its copy to the compute domain
 // ---------------------------------------------------------------------------
 
 module pcp_config_cdc
@@ -10,7 +10,7 @@ module pcp_config_cdc
   input  logic    hresetn,
   input  logic    compute_in_reset,
   input  shadow_t fabric_shadow,
-  input  logic    shadow_changed,
+  input  logic    commit,
 
   // Compute side
   input  logic    clk,
@@ -28,19 +28,29 @@ module pcp_config_cdc
   logic    request;
   logic    acknowledge;
   logic    capture;
+  shadow_t committed;
   shadow_t held_shadow;
 
   // ===========================================================================
   // Fabric side
   // ===========================================================================
 
-  // A copy is owed after every change and after either reset. A change in
+  // Committed set
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      committed <= '0;
+    end else if (commit) begin
+      committed <= fabric_shadow;
+    end
+  end
+
+  // A copy is owed after every commit and after either reset. A commit in
   // the cycle that starts a copy keeps the flag, because the copy then
-  // holds the old value.
+  // holds the old set.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       dirty <= 1'b1;
-    end else if (shadow_changed || compute_in_reset || abort) begin
+    end else if (commit || compute_in_reset || abort) begin
       dirty <= 1'b1;
     end else if (start) begin
       dirty <= 1'b0;
@@ -51,7 +61,7 @@ module pcp_config_cdc
 
   always_ff @(posedge hclk) begin
     if (start) begin
-      held_shadow <= fabric_shadow;
+      held_shadow <= committed;
     end
   end
 

@@ -24,6 +24,7 @@ module pcp_engine
   input  logic          buffer_write,
   input  logic [7:0]    buffer_write_address,
   input  logic [31:0]   buffer_write_data,
+  output logic          buffer_grant,
 
   output logic [1:0]    processing_pulse,
   input  logic          processing_replica,
@@ -196,6 +197,7 @@ module pcp_engine
   logic       fetch_issue;
   logic       interlock_open;
   logic       input_issue;
+  logic       input_a_issue;
   logic       bank_issue;
   logic       butterfly_issue;
   logic       last_of_pass;
@@ -205,9 +207,11 @@ module pcp_engine
   // the read-out of the previous block has read position n + 128.
   assign interlock_open = ~readout_active | readout_issue_done | (readout_next > {1'b1, work_count[6:0]});
 
-  // The framer's write takes port A in this cycle
-  assign input_issue = work_active & ~work_issued_all & pass_input & interlock_open
-                     & ~(buffer_write & ~top_zero);
+  // Stage 0 keeps port A, and the framer's write waits for a cycle in which
+  // stage 0 issues no read there, so a full-rate framer cannot stretch it
+  assign input_issue   = work_active & ~work_issued_all & pass_input & interlock_open;
+  assign input_a_issue = input_issue & ~top_zero;
+  assign buffer_grant  = ~input_a_issue;
 
   assign bank_issue      = work_active & ~work_issued_all & ~pass_input;
   assign butterfly_issue = input_issue | bank_issue;
@@ -498,15 +502,15 @@ module pcp_engine
       input_a_read   <= 1'b0;
       input_b_read   <= 1'b0;
     end else begin
-      input_a_enable <= buffer_write | (input_issue & ~top_zero);
-      input_a_write  <= buffer_write;
-      input_a_read   <= input_issue & ~top_zero;
+      input_a_enable <= buffer_write | input_a_issue;
+      input_a_write  <= buffer_write & ~input_a_issue;
+      input_a_read   <= input_a_issue;
       input_b_read   <= input_issue & ~bottom_zero;
     end
   end
 
   always_ff @(posedge engine_clk) begin
-    input_a_address <= buffer_write ? buffer_write_address : work_base[7:0] + {1'b0, work_count[6:0]};
+    input_a_address <= input_a_issue ? work_base[7:0] + {1'b0, work_count[6:0]} : buffer_write_address;
     input_a_data    <= buffer_write_data;
     input_b_address <= work_base[7:0] + {1'b1, work_count[6:0]};
   end

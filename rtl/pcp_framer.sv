@@ -36,6 +36,7 @@ module pcp_framer
   output logic          buffer_write,
   output logic [7:0]    buffer_write_address,
   output logic [31:0]   buffer_write_data,
+  input  logic          buffer_grant,
 
   input  logic [1:0]    processing_pulse,
   output logic          processing_replica,
@@ -46,7 +47,7 @@ module pcp_framer
   input  logic [1:0]    release_pulse
 );
 
-  localparam int ENTRIES = 16;
+  localparam int ENTRIES = 32;
   localparam int PULSES  = 4;
   localparam int BLOCKS  = 4;
 
@@ -75,10 +76,10 @@ module pcp_framer
   logic        fifo_last     [ENTRIES];
   logic        fifo_overflow [ENTRIES];
   logic [1:0]  fifo_pulse    [ENTRIES];
-  logic [3:0]  fifo_write;
-  logic [3:0]  fifo_read;
-  logic [4:0]  fifo_count;
-  logic [3:0]  fifo_tail;
+  logic [4:0]  fifo_write;
+  logic [4:0]  fifo_read;
+  logic [5:0]  fifo_count;
+  logic [4:0]  fifo_tail;
 
   logic        head_valid;
   logic [31:0] head_data;
@@ -87,8 +88,8 @@ module pcp_framer
   logic        head_overflow;
   logic [1:0]  head_pulse;
 
-  assign fifo_tail     = fifo_write - 4'd1;
-  assign head_valid    = (fifo_count != 5'd0);
+  assign fifo_tail     = fifo_write - 5'd1;
+  assign head_valid    = (fifo_count != 6'd0);
   assign head_data     = fifo_data[fifo_read];
   assign head_start    = fifo_start[fifo_read];
   assign head_last     = fifo_last[fifo_read];
@@ -149,7 +150,7 @@ module pcp_framer
   // ---------------------------------------------------------------------------
 
   logic          ready;
-  logic [5:0]    committed;
+  logic [6:0]    committed;
   logic          input_open;
   logic [15:0]   input_count;
   logic          input_overflow;
@@ -176,19 +177,22 @@ module pcp_framer
 
   // Beats are registered at the port before any decision, because the
   // push fans out to every FIFO entry and the port leaves little of the cycle.
+  // These registers run on the free clock, so that no port reaches the clock
+  // gate's enable: the gate's clock arrives about 1.5 ns before the port
+  // registers', which the input budget cannot spare.
   logic        sample_valid;
   logic        sample_user;
   logic        sample_last;
   logic [31:0] sample_data;
 
-  always_ff @(posedge framer_clk or negedge rst_sync_n) begin
+  always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n)
       sample_valid <= 1'b0;
     else
       sample_valid <= s_axis_tvalid & ready;
   end
 
-  always_ff @(posedge framer_clk) begin
+  always_ff @(posedge clk) begin
     sample_user <= s_axis_tuser;
     sample_last <= s_axis_tlast;
     sample_data <= s_axis_tdata;
@@ -198,13 +202,13 @@ module pcp_framer
 
   // With hold-off the DDC is held while the FIFO cannot take one more beat
   // behind those already committed, so no sample is ever dropped for room
-  assign committed = 6'(fifo_count) + 6'(push) - 6'(pop) + 6'(s_axis_tvalid & ready);
+  assign committed = 7'(fifo_count) + 7'(push) - 7'(pop) + 7'(s_axis_tvalid & ready);
   assign beat          = sample_valid;
-  assign room          = (fifo_count != 5'(ENTRIES));
+  assign room          = (fifo_count != 6'(ENTRIES));
 
   // A first sample also ends an open pulse at its last stored sample
   assign close         = beat & sample_user & input_open;
-  assign close_in_fifo = close & (fifo_count > 5'd1);
+  assign close_in_fifo = close & (fifo_count > 6'd1);
 
   // A new pulse also needs a free entry in the pulse table
   assign missed        = beat & sample_user & ~pending_valid;
@@ -240,7 +244,7 @@ module pcp_framer
       event_overflow <= 1'b0;
       event_missed   <= 1'b0;
     end else begin
-      ready          <= !hold_off || ((committed <= 6'(ENTRIES - 1)) && table_free);
+      ready          <= !hold_off || ((committed <= 7'(ENTRIES - 1)) && table_free);
       event_overflow <= start_dropped | sample_drop;
       event_missed   <= missed;
 
@@ -280,15 +284,15 @@ module pcp_framer
 
   always_ff @(posedge framer_clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      fifo_write <= 4'd0;
-      fifo_read  <= 4'd0;
-      fifo_count <= 5'd0;
+      fifo_write <= 5'd0;
+      fifo_read  <= 5'd0;
+      fifo_count <= 6'd0;
     end else begin
       if (push)
-        fifo_write <= fifo_write + 4'd1;
+        fifo_write <= fifo_write + 5'd1;
       if (pop)
-        fifo_read <= fifo_read + 4'd1;
-      fifo_count <= fifo_count + 5'(push) - 5'(pop);
+        fifo_read <= fifo_read + 5'd1;
+      fifo_count <= fifo_count + 6'(push) - 6'(pop);
     end
   end
 
@@ -306,6 +310,12 @@ module pcp_framer
   logic       queue_full;
 
   logic       block_full;
+  logic       write_valid;
+  logic [7:0] write_address;
+  logic [31:0] write_data;
+  logic       skid_valid;
+  logic [7:0] skid_address;
+  logic [31:0] skid_data;
   logic       space;
   logic       announce;
   logic       announce_last;
@@ -314,8 +324,10 @@ module pcp_framer
   logic [7:0] new_count;
   logic       new_overflow;
 
-  // The engine returns the sequence number up to which stage 0 has read
-  assign space = (9'(write_sequence - consumed) < 9'd256);
+  // The engine returns the sequence number up to which stage 0 has read.
+  // The FIFO stops while a write waits in the spare register, so the pop
+  // never depends on the engine's port A decision of the same cycle.
+  assign space = (9'(write_sequence - consumed) < 9'd256) & ~skid_valid;
 
   // A full block waits for the next entry, because only that tells whether
   // the pulse goes on and so whether the block is its last.
@@ -379,11 +391,19 @@ module pcp_framer
       current_first   <= 1'b0;
       output_overflow <= 1'b0;
       write_sequence  <= 9'd0;
-      buffer_write    <= 1'b0;
+      write_valid     <= 1'b0;
+      skid_valid      <= 1'b0;
       close_pending   <= 1'b0;
       close_overflow  <= 1'b0;
     end else begin
-      buffer_write <= pop;
+      // A write that forward stage 0 keeps off port A moves to the spare
+      // register, and the spare one is offered first
+      if (skid_valid) begin
+        skid_valid <= ~buffer_grant;
+      end else begin
+        skid_valid  <= write_valid & ~buffer_grant;
+        write_valid <= pop;
+      end
 
       if (pop)
         write_sequence <= write_sequence + 9'd1;
@@ -414,8 +434,12 @@ module pcp_framer
   end
 
   always_ff @(posedge framer_clk) begin
-    buffer_write_address <= write_sequence[7:0];
-    buffer_write_data    <= head_data;
+    if (~skid_valid) begin
+      write_address <= write_sequence[7:0];
+      write_data    <= head_data;
+      skid_address  <= write_address;
+      skid_data     <= write_data;
+    end
 
     if (pop_start | continue_block)
       current_start <= write_sequence;
@@ -423,6 +447,10 @@ module pcp_framer
     if (pop_start)
       open_pulse <= head_pulse;
   end
+
+  assign buffer_write         = skid_valid | write_valid;
+  assign buffer_write_address = skid_valid ? skid_address : write_address;
+  assign buffer_write_data    = skid_valid ? skid_data : write_data;
 
   // ---------------------------------------------------------------------------
   // Ready blocks
@@ -480,8 +508,7 @@ module pcp_framer
   // Clock enable
   // ---------------------------------------------------------------------------
 
-  assign clock_enable = s_axis_tvalid
-                      | sample_valid
+  assign clock_enable = sample_valid
                       | ~ready
                       | head_valid
                       | close_pending

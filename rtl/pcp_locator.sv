@@ -482,9 +482,11 @@ module pcp_locator
         surface_found <= found_next;
         correct       <= found_next && subtract;
         offset_index  <= found_next ? index_next : 2'd0;
+
+        // A pulse without a surface sends the next window back to WIN_START
+        track_valid <= found_next;
         if (found_next) begin
-          track_valid <= 1'b1;
-          track_peak  <= peak_gate;
+          track_peak <= peak_gate;
         end
       end
     end

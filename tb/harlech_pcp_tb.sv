@@ -44,6 +44,7 @@ module harlech_pcp_tb;
   localparam logic [11:0] ADDRESS_WIN_START = 12'h00C;
   localparam logic [11:0] ADDRESS_LAST_REG  = 12'h020;
   localparam logic [11:0] ADDRESS_STATUS    = 12'h024;
+  localparam logic [11:0] ADDRESS_COMMIT    = 12'h028;
   localparam logic [11:0] MEMORY_BASE       = 12'h400;
   localparam logic [11:0] TEMPLATE_FIRST    = 12'h400;
   localparam logic [11:0] REPLICA_FIRST     = 12'h800;
@@ -58,6 +59,7 @@ module harlech_pcp_tb;
   localparam int  RECORD_OVERFLOW      = 18;
   localparam int  PULSE_SAMPLE_LIMIT   = 65535;
   localparam int  GATES_PER_BLOCK      = 192;
+  localparam int  GATE_DIFFERENCES_SHOWN = 3;
 
   localparam real RESET_MINIMUM_NS     = 160.0;
   localparam real CONFIG_SETTLE_NS     = 200.0;
@@ -224,6 +226,7 @@ module harlech_pcp_tb;
   bit      fabric_armed        = 1'b0;
   realtime hresetn_fall_time   = -1.0;
   realtime config_ready_time   = 0.0;
+  realtime commit_time         = -1.0;
   int      compute_resets      = 0;
   int      fabric_resets       = 0;
 
@@ -247,6 +250,7 @@ module harlech_pcp_tb;
   bit     respect_ready    = 1'b0;
   bit      hold_off          = 1'b0;
   realtime hold_off_settled  = 0.0;
+  logic [3:0] shadow_ctrl    = '0;
   bit     random_start     = 1'b0;
   bit     powered          = 1'b0;
   int     input_interval   = 1;
@@ -308,17 +312,28 @@ module harlech_pcp_tb;
     int          run_limit;
     bit          run_exact;
     bit          run_zero;
+    int          choice;
   } expect_t;
 
   expect_t expects[$];
   int      run_count       = 0;
   bit      in_record       = 1'b0;
+  int      record_words    = 0;
   int      packet_gates    = 0;
+  int      packet_differences = 0;
+
+  // A packet that may come as either of two expected packets
+  expect_t choice_words[2][$];
+  int      choice_index    = 0;
+  bit      choice_open     = 1'b0;
+  bit      choice_alive[2];
+  int      choice_taken[2] = '{0, 0};
   int      packets_closed  = 0;
   longint  words_out       = 0;
   longint  offer_cycle     = -1;
   pulse_t  record_pulse;
   bit      record_is_pulse = 1'b0;
+  int      record_number   = 0;
   longint  block_cycles[$];
 
   // Workload figures
@@ -346,7 +361,10 @@ module harlech_pcp_tb;
     strobes_accepted    = 0;
     pulse_open          = 1'b0;
     in_record           = 1'b0;
+    record_words        = 0;
     packet_gates        = 0;
+    packet_differences  = 0;
+    choice_open         = 1'b0;
     packets_closed      = 0;
     record_is_pulse     = 1'b0;
     offer_cycle         = -1;
@@ -367,6 +385,7 @@ module harlech_pcp_tb;
       hresetn_fall_time = $realtime;
       hresetn = 1'b0;
       fabric_resets++;
+      shadow_ctrl = '0;
       hold_off = 1'b0;
       hold_off_settled = 1.0e12;
     end
@@ -483,6 +502,7 @@ module harlech_pcp_tb;
   task automatic take_word(input logic [31:0] data, input bit tuser, input bit tlast);
     expect_t     item;
     logic [31:0] expected;
+    logic [31:0] other_expected;
     logic [31:0] mask;
     bit          reset_record;
 
@@ -490,13 +510,27 @@ module harlech_pcp_tb;
     if (trace)
       $display("%0t m_axis %08h user %0d last %0d", $time, data, tuser, tlast);
 
-    if (expects.size() == 0) begin
+    // Either of two packets, compared side by side
+    if (!choice_open && packet_gates == 0 && !in_record && expects.size() > 0 && expects[0].choice == 1) begin
+      for (int k = 0; k < 2; k++) begin
+        choice_words[k].delete();
+        while (expects.size() > 0 && expects[0].choice == k + 1)
+          choice_words[k].push_back(expects.pop_front());
+        choice_alive[k] = 1'b1;
+      end
+      if (choice_words[0].size() != choice_words[1].size())
+        fail("the two expected packets differ in length");
+      choice_index = 0;
+      choice_open  = 1'b1;
+    end
+
+    if (!choice_open && expects.size() == 0) begin
       fail($sformatf("unexpected output word %08h user %0d last %0d", data, tuser, tlast));
       return;
     end
 
     // Run of gates of unknown length
-    if (expects[0].run) begin
+    if (!choice_open && expects[0].run) begin
       if (!tuser) begin
         run_count++;
         if (run_count > expects[0].run_limit)
@@ -518,7 +552,17 @@ module harlech_pcp_tb;
       end
     end
 
-    item     = expects.pop_front();
+    if (choice_open) begin
+      if (choice_index >= choice_words[0].size()) begin
+        fail($sformatf("output word %08h after the end of the expected packets", data));
+        return;
+      end
+      item = choice_words[0][choice_index];
+      other_expected = choice_words[1][choice_index].data;
+      choice_index++;
+    end else begin
+      item = expects.pop_front();
+    end
     expected = item.data;
     mask     = item.mask;
 
@@ -537,6 +581,7 @@ module harlech_pcp_tb;
       end else begin
         record_pulse    = pulses.pop_front();
         record_is_pulse = 1'b1;
+        record_number   = int'(data[15:0]);
         if (record_pulse.open)
           fail("pulse record before the pulse's last sample");
         if (packet_gates > record_pulse.offered)
@@ -549,22 +594,70 @@ module harlech_pcp_tb;
         expected[RECORD_OVERRUN] = definite;
         if (possible && !definite)
           mask[RECORD_OVERRUN] = 1'b0;
+        other_expected[RECORD_OVERFLOW] = expected[RECORD_OVERFLOW];
+        other_expected[RECORD_OVERRUN]  = expected[RECORD_OVERRUN];
       end
     end
 
-    if (((data ^ expected) & mask) != 0)
-      fail($sformatf("word %0d of packet %0d: %08h, expected %08h (mask %08h)",
-                     tuser ? 0 : packet_gates, packets_closed, data, expected, mask));
+    // Either packet may still be the one that comes, word by word
+    if (choice_open) begin
+      if (((data ^ expected) & mask) != 0)
+        choice_alive[0] = 1'b0;
+      if (((data ^ other_expected) & mask) != 0)
+        choice_alive[1] = 1'b0;
+      if (!choice_alive[0] && !choice_alive[1]) begin
+        if (!tuser)
+          packet_differences++;
+        if (tuser)
+          fail($sformatf("record word %0d of packet %0d: %08h, expected %08h or %08h (mask %08h)",
+                         record_words, packets_closed, data, expected, other_expected, mask));
+        else if (packet_differences <= GATE_DIFFERENCES_SHOWN)
+          fail($sformatf("word %0d of packet %0d: %08h, expected %08h or %08h (mask %08h)",
+                         packet_gates, packets_closed, data, expected, other_expected, mask));
+      end
+      expected = data;
+    end
 
-    if (!tuser)
+    // Gate differences after the first few of a packet are only counted
+    if (((data ^ expected) & mask) != 0) begin
+      if (!tuser)
+        packet_differences++;
+      if (tuser)
+        fail($sformatf("record word %0d of packet %0d: %08h, expected %08h (mask %08h)",
+                       record_words, packets_closed, data, expected, mask));
+      else if (packet_differences <= GATE_DIFFERENCES_SHOWN)
+        fail($sformatf("word %0d of packet %0d: %08h, expected %08h (mask %08h)",
+                       packet_gates, packets_closed, data, expected, mask));
+    end
+
+    if (!tuser) begin
       count_gate(tlast);
-    else
+    end else begin
       in_record = 1'b1;
+      record_words++;
+    end
 
     if (tlast) begin
+      if (choice_open) begin
+        if (choice_index != choice_words[0].size())
+          fail($sformatf("packet %0d ended after %0d of %0d expected words", packets_closed,
+                         choice_index, choice_words[0].size()));
+        else if (choice_alive[0] || choice_alive[1])
+          $display("packet %0d matches the %s of two expected packets", packets_closed,
+                   choice_alive[0] ? "first" : "second");
+        for (int k = 0; k < 2; k++)
+          if (choice_alive[k])
+            choice_taken[k]++;
+        choice_open = 1'b0;
+      end
+      if (packet_differences > GATE_DIFFERENCES_SHOWN)
+        fail($sformatf("packet %0d: %0d gates of %0d differ", packets_closed, packet_differences,
+                       packet_gates));
+      packet_differences = 0;
       if (record_is_pulse)
         close_packet();
       in_record       = 1'b0;
+      record_words    = 0;
       packet_gates    = 0;
       record_is_pulse = 1'b0;
       block_cycles.delete();
@@ -581,21 +674,32 @@ module harlech_pcp_tb;
     offer_cycle = -1;
   endtask
 
+  // The interval into block 1 includes the pulse's start, so the steady
+  // state is taken from block 2 on
   task automatic close_packet();
     longint pulse_cycles;
     longint interval;
+    longint longest;
+    int     longest_block;
     packets_closed++;
     if (record_pulse.offered == 1024 && packet_gates == 1024) begin
       pulse_cycles = clk_cycle - record_pulse.first_cycle;
       figure_pulses++;
       if (pulse_cycles > figure_pulse_cycles)
         figure_pulse_cycles = pulse_cycles;
+      longest       = -1;
+      longest_block = -1;
       for (int b = 2; b < block_cycles.size(); b++) begin
         interval = block_cycles[b] - block_cycles[b - 1];
-        if (interval > figure_block_cycles)
-          figure_block_cycles = interval;
+        if (interval > longest) begin
+          longest       = interval;
+          longest_block = b;
+        end
       end
-      $display("pulse of 1024 gates: %0d cycles from first sample to last word", pulse_cycles);
+      if (longest > figure_block_cycles)
+        figure_block_cycles = longest;
+      $display("pulse %0d of 1024 gates: %0d cycles from first sample to last word, longest block interval %0d into block %0d",
+               record_number, pulse_cycles, longest, longest_block);
     end
   endtask
 
@@ -661,6 +765,9 @@ module harlech_pcp_tb;
       end
       void'(inputs.pop_front());
       strobes_queued--;
+      if (item.skip_config_wait && commit_time >= 0.0)
+        $display("strobe at %0.1f ns after the data phase of the last commit",
+                 clk_rise_time + clk_period_ns - commit_time);
       pulse_strobe      = 1'b1;
       driven_ignored    = item.ignored;
       last_strobe_drive = clk_cycle;
@@ -800,7 +907,7 @@ module harlech_pcp_tb;
   endfunction
 
   function automatic bit is_config_address(input logic [11:0] address);
-    return address >= ADDRESS_CTRL && address <= ADDRESS_LAST_REG;
+    return (address >= ADDRESS_CTRL && address <= ADDRESS_LAST_REG) || address == ADDRESS_COMMIT;
   endfunction
 
   task automatic drive_bus_idle();
@@ -857,8 +964,12 @@ module harlech_pcp_tb;
     if (item.write && is_config_address(item.address) && !error) begin
       if (config_ready_time < hclk_rise_time + CONFIG_SETTLE_NS)
         config_ready_time = hclk_rise_time + CONFIG_SETTLE_NS;
-      if (item.address == ADDRESS_CTRL && item.data[CTRL_HOLD_OFF] != hold_off) begin
-        hold_off         = item.data[CTRL_HOLD_OFF];
+      if (item.address == ADDRESS_CTRL)
+        shadow_ctrl = item.data[3:0];
+      if (item.address == ADDRESS_COMMIT)
+        commit_time = hclk_rise_time;
+      if (item.address == ADDRESS_COMMIT && shadow_ctrl[CTRL_HOLD_OFF] != hold_off) begin
+        hold_off         = shadow_ctrl[CTRL_HOLD_OFF];
         hold_off_settled = hclk_rise_time + CONFIG_SETTLE_NS;
       end
     end
@@ -1154,6 +1265,7 @@ module harlech_pcp_tb;
     item.run_limit = 0;
     item.run_exact = 1'b0;
     item.run_zero  = 1'b0;
+    item.choice    = 0;
     expects.push_back(item);
   endtask
 
@@ -1313,6 +1425,7 @@ module harlech_pcp_tb;
 
     // A strobe with ENABLE clear makes the next set a first one
     ahb_single(1'b1, ADDRESS_CTRL, 0, RESPONSE_OKAY, 1'b0, MEMORY_WAITS, result);
+    ahb_single(1'b1, ADDRESS_COMMIT, 0, RESPONSE_OKAY, 1'b0, MEMORY_WAITS, result);
     push_strobe(1'b0, 1'b0);
     wait_inputs_sent();
 
@@ -1338,10 +1451,13 @@ module harlech_pcp_tb;
 
         ahb_single(1'b1, ADDRESS_WIN_START, 16, RESPONSE_OKAY, 1'b0, MEMORY_WAITS, result);
         ahb_single(1'b1, ADDRESS_CTRL, before_value, RESPONSE_OKAY, 1'b0, MEMORY_WAITS, result);
+        ahb_single(1'b1, ADDRESS_COMMIT, 0, RESPONSE_OKAY, 1'b0, MEMORY_WAITS, result);
         #(300.0);
 
+        // The reset cuts the write of CTRL, its commit or the copy behind it
         ahb_items.delete();
         ahb_items.push_back(ahb_item(1'b1, ADDRESS_CTRL, after_value, RESPONSE_OKAY));
+        ahb_items.push_back(ahb_item(1'b1, ADDRESS_COMMIT, 0, RESPONSE_OKAY));
         fork
           ahb_execute();
           begin
@@ -1611,6 +1727,9 @@ module harlech_pcp_tb;
       $display("workload window %0.1f ns to %0.1f ns", figure_start_time, figure_end_time);
     $display("%0d output words, %0d samples taken, %0d refused, %0d AHB transfers, %0d compute and %0d fabric resets",
              words_out, beats_accepted, beats_lost, ahb_transfers, compute_resets, fabric_resets);
+    if (choice_taken[0] + choice_taken[1] > 0)
+      $display("packets with two expectations: %0d matched the first, %0d the second",
+               choice_taken[0], choice_taken[1]);
     if (expects.size() != 0)
       fail($sformatf("%0d expected output words not seen", expects.size()));
     if (failures == 0) begin
@@ -1741,6 +1860,7 @@ module harlech_pcp_tb;
           item.run_limit = data;
           item.run_exact = argument[4];
           item.run_zero  = argument[5];
+          item.choice    = argument[6] ? 1 : (argument[7] ? 2 : 0);
           expects.push_back(item);
           next_mask = '1;
         end

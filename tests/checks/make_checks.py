@@ -21,6 +21,8 @@ OP_WAIT    = 0x6
 OP_TRAFFIC = 0x7
 OP_DRAIN   = 0x8
 OP_RESET   = 0x9
+OP_PACE    = 0xA
+OP_PAUSE   = 0xB
 OP_END     = 0xF
 
 CTRL_RUN       = model.CTRL_ENABLE | model.CTRL_SUBTRACT | model.CTRL_HOLD_OFF
@@ -59,6 +61,7 @@ class Stimulus:
         self.write(model.ADDRESS_WIN_WIDTH, window_width)
         for index, threshold in enumerate(thresholds):
             self.write(model.ADDRESS_THRESHOLD0 + 4 * index, threshold)
+        self.write(model.ADDRESS_COMMIT, 1)
 
     def load_replica(self, half, words):
         for bin_index, word in enumerate(words):
@@ -227,6 +230,97 @@ def make_surface(path, table):
 
 
 # ---------------------------------------------------------------------------
+# FIFO fill: one sample in 13 cycles without hold-off, output pauses
+# ---------------------------------------------------------------------------
+
+PAUSE_TAKE   = 0
+PAUSE_GATE   = 1
+PAUSE_LENGTH = 200
+RELEASE_PAUSE_LENGTH = 200
+BLOCK_GATES  = 192
+MOVED_END    = 3 * BLOCK_GATES + 8
+
+
+def gate_trigger(pulse, gate):
+    return (pulse << 16) | gate
+
+
+def long_pauses():
+    """Trigger, index, delay and name of each pause in the long pulse.
+
+    Read-out and stage 0 pauses come every other block. The sweep then
+    pauses once a block, 100 cycles later in each block than in the one
+    before, so its pauses stay about a block apart and cover a whole block
+    interval.
+    """
+    pauses = []
+    for block, gate in zip(range(2, 12, 2), (0, 16, 64, 128, 180)):
+        pauses.append((PAUSE_GATE, gate_trigger(1, block * BLOCK_GATES + gate), 0, f"read-out gate {gate}"))
+    for block, delay in zip(range(13, 19, 2), (0, 40, 100)):
+        pauses.append((PAUSE_TAKE, block, delay, f"stage 0 cycle {delay}"))
+    for step in range(25):
+        pauses.append((PAUSE_TAKE, 20 + step, 100 * step, f"sweep {100 * step}"))
+    return pauses
+
+
+def make_fifo(path, table, interval, pause=PAUSE_LENGTH, release_pause=RELEASE_PAUSE_LENGTH):
+    rng = np.random.default_rng(14)
+    stimulus = Stimulus()
+    names = []
+
+    matched = np.conj(chirp(CHIRP_LENGTH - 1 - np.arange(CHIRP_LENGTH)))
+    stimulus.load_replica(0, spectrum_words(matched))
+    stimulus.load_templates(quantize(noise(rng, 256, 3000)))
+    ctrl = model.CTRL_ENABLE | model.CTRL_SUBTRACT
+    stimulus.configure(ctrl, 0x03, 4000, 20, 128, (0xF000, 0x0000, 0x1000))
+    stimulus.write(model.ADDRESS_COMMIT, 1)
+    stimulus.emit(OP_PACE, interval)
+
+    # Long pulse
+    pauses = long_pauses()
+    count = (pauses[-1][1] + 3) * BLOCK_GATES
+    for trigger, index, delay, name in pauses:
+        stimulus.emit(OP_PAUSE, trigger, index, (delay << 16) | pause)
+        names.append(name)
+    n = np.arange(count)
+    echo = 5000 * chirp(n - 4040) + 1200 * np.exp(0.4j) * chirp(n - 900) + noise(rng, count, 40)
+    stimulus.pulse(quantize(echo))
+
+    # Moved peaks. The running peak stays on the window's second gate until
+    # the new peak at its second-last gate, so the locator holds the last
+    # window gate, early in the read-out of block 3, until 125 held gates
+    # have left. A pause around that time stops the releases and with them
+    # the read-out, which the next block's stage 0 waits for.
+    window_start = MOVED_END - 127
+    old_peak = window_start + 1
+    new_peak = MOVED_END - 1
+    moments = [(new_peak - 96, 0), (new_peak - 48, 0), (new_peak, 0), (new_peak, 40), (new_peak, 80),
+               (new_peak, 120)]
+    for pulse, (gate, delay) in enumerate(moments, start=2):
+        stimulus.write(model.ADDRESS_WIN_OFFSET, stimulus.model.last_peak - window_start)
+        stimulus.write(model.ADDRESS_COMMIT, 1)
+        stimulus.emit(OP_PAUSE, PAUSE_GATE, gate_trigger(pulse, gate), (delay << 16) | release_pause)
+        names.append(f"moved peak gate {gate - new_peak} cycle {delay}")
+        n = np.arange(1024)
+        echo = 9000 * chirp(n - (new_peak - CHIRP_LENGTH + 1)) \
+            + 8100 * np.exp(0.9j) * chirp(n - (old_peak - CHIRP_LENGTH + 1)) + noise(rng, 1024, 40)
+        detail = stimulus.pulse(quantize(echo))
+        surface = detail["surface"]
+        if surface["window_start"] != window_start or surface["peak"] != new_peak:
+            raise SystemExit(f"FIFO pulse {pulse}: window {surface['window_start']} peak {surface['peak']}, "
+                             f"intended {window_start} and {new_peak}")
+        powers = [model.power(word) for word in detail["uncorrected"][old_peak:new_peak]]
+        if int(np.argmax(powers)) != 0:
+            raise SystemExit(f"FIFO pulse {pulse}: the running peak leaves gate {old_peak}")
+
+    stimulus.save(path)
+    with open(table, "w") as handle:
+        handle.write("".join(f"{name}\n" for name in names))
+    print(f"fifo: 1 pulse of {count} samples and {len(moments)} of 1024, one in {interval} cycles, "
+          f"{len(names)} pauses of {pause} cycles, {release_pause} at a surface release")
+
+
+# ---------------------------------------------------------------------------
 # Reset: both resets at the minimum length, then traffic
 # ---------------------------------------------------------------------------
 
@@ -253,6 +347,7 @@ def make_reset(path):
     stimulus.reset(False, True)
     stimulus.read(model.ADDRESS_CTRL)
     stimulus.write(model.ADDRESS_CTRL, CTRL_RUN)
+    stimulus.write(model.ADDRESS_COMMIT, 1)
     stimulus.read(model.TEMPLATE_BASE + 4)
     stimulus.pulse(quantize(noise(rng, 20, 3000)))
 
@@ -269,9 +364,13 @@ def make_reset(path):
 
 def main(arguments):
     parser = argparse.ArgumentParser(prog="make_checks.py")
-    parser.add_argument("check", choices=["butterfly", "surface", "reset"])
+    parser.add_argument("check", choices=["butterfly", "surface", "fifo", "reset"])
     parser.add_argument("output", help="stimulus file")
-    parser.add_argument("--table", help="case table of the surface check")
+    parser.add_argument("--table", help="case table of the surface check, pause table of the FIFO check")
+    parser.add_argument("--interval", type=int, default=13, help="cycles between samples of the FIFO check")
+    parser.add_argument("--pause", type=int, default=PAUSE_LENGTH, help="m_axis_tready pause of the FIFO check")
+    parser.add_argument("--release-pause", type=int, default=RELEASE_PAUSE_LENGTH,
+                        help="m_axis_tready pause of the FIFO check around a surface release")
     options = parser.parse_args(arguments)
 
     if options.check == "butterfly":
@@ -280,6 +379,10 @@ def main(arguments):
         if not options.table:
             parser.error("the surface check needs --table")
         make_surface(options.output, options.table)
+    elif options.check == "fifo":
+        if not options.table:
+            parser.error("the FIFO check needs --table")
+        make_fifo(options.output, options.table, options.interval, options.pause, options.release_pause)
     else:
         make_reset(options.output)
     return 0

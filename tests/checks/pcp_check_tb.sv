@@ -15,6 +15,8 @@ module pcp_check_tb;
   localparam int OP_TRAFFIC = 'h7;
   localparam int OP_DRAIN   = 'h8;
   localparam int OP_RESET   = 'h9;
+  localparam int OP_PACE    = 'hA;
+  localparam int OP_PAUSE   = 'hB;
   localparam int OP_END     = 'hF;
 
   localparam int          EXPECT_DEPTH = 1 << 16;
@@ -154,6 +156,18 @@ module pcp_check_tb;
     .m_axis_tready    (m_axis_tready),
     .m_axis_tuser     (m_axis_tuser),
     .m_axis_tlast     (m_axis_tlast)
+  );
+`endif
+
+`ifdef FIFO_MONITOR
+  fifo_monitor u_fifo_monitor (
+    .framer_clk    (dut.u_framer.framer_clk),
+    .cycle         (cycle),
+    .fifo_count    (dut.u_framer.fifo_count),
+    .sample_push   (dut.u_framer.sample_push),
+    .start_accept  (dut.u_framer.start_accept),
+    .sample_drop   (dut.u_framer.sample_drop),
+    .start_dropped (dut.u_framer.start_dropped)
   );
 `endif
 
@@ -304,6 +318,54 @@ module pcp_check_tb;
   endtask
 
   // ===========================================================================
+  // Output pauses
+  // ===========================================================================
+
+  // Each pause holds m_axis_tready low once its trigger has passed: a number
+  // of cycles after the engine takes a given block, or after the locator
+  // accepts a given gate of a given pulse (index bits 31:16, counted from 1).
+  // Pauses run one after another in stimulus order.
+  localparam int PAUSE_LIMIT = 256;
+
+  int pause_trigger [PAUSE_LIMIT];
+  int pause_index   [PAUSE_LIMIT];
+  int pause_delay   [PAUSE_LIMIT];
+  int pause_length  [PAUSE_LIMIT];
+  int pauses_queued = 0;
+  int pauses_done   = 0;
+  int block_takes   = 0;
+
+  always @(posedge clk)
+    if (dut.block_take === 1'b1)
+      block_takes <= block_takes + 1;
+
+  initial begin
+    int k;
+    forever begin
+      wait (pauses_queued > pauses_done);
+      k = pauses_done;
+      if (pause_trigger[k] == 0)
+        wait (block_takes >= pause_index[k]);
+      else
+        wait (gate_pulses > pause_index[k][31:16]
+              || (gate_pulses == pause_index[k][31:16] && gate_index >= pause_index[k][15:0]));
+      repeat (pause_delay[k]) @(posedge clk);
+      #(DRIVE_DELAY);
+      if (pause_trigger[k] == 0)
+        $display("PAUSE  %0d cycles from cycle %0d after block take %0d plus %0d", pause_length[k], cycle,
+                 pause_index[k], pause_delay[k]);
+      else
+        $display("PAUSE  %0d cycles from cycle %0d after gate %0d of pulse %0d plus %0d", pause_length[k],
+                 cycle, pause_index[k][15:0], pause_index[k][31:16], pause_delay[k]);
+      m_axis_tready = 1'b0;
+      repeat (pause_length[k]) @(posedge clk);
+      #(DRIVE_DELAY);
+      m_axis_tready = 1'b1;
+      pauses_done++;
+    end
+  end
+
+  // ===========================================================================
   // Resets
   // ===========================================================================
 
@@ -334,6 +396,8 @@ module pcp_check_tb;
     #(DRIVE_DELAY);
   endtask
 
+  int sample_interval = 1;
+
   task automatic send_sample(input logic [31:0] data, input logic [1:0] flags);
     s_axis_tdata  = data;
     s_axis_tuser  = flags[0];
@@ -346,6 +410,7 @@ module pcp_check_tb;
     s_axis_tvalid = 1'b0;
     s_axis_tuser  = 1'b0;
     s_axis_tlast  = 1'b0;
+    repeat (sample_interval - 1) clk_step();
   endtask
 
   task automatic drain(input int limit);
@@ -444,6 +509,19 @@ module pcp_check_tb;
         end
         OP_DRAIN:   drain(a);
         OP_RESET:   apply_reset(a[0], a[1], b);
+        OP_PACE:    sample_interval = (a == 0) ? 1 : a;
+        OP_PAUSE: begin
+          if (pauses_queued < PAUSE_LIMIT) begin
+            pause_trigger[pauses_queued] = a;
+            pause_index[pauses_queued]   = b;
+            pause_delay[pauses_queued]   = c[31:16];
+            pause_length[pauses_queued]  = c[15:0];
+            pauses_queued++;
+          end else begin
+            $display("BENCH ERROR  more than %0d pauses", PAUSE_LIMIT);
+            bench_errors++;
+          end
+        end
         OP_END:     finished = 1;
         default: begin
           $display("BENCH ERROR  line %0d: operation %0h", line, op);
@@ -457,6 +535,8 @@ module pcp_check_tb;
     repeat (20) clk_step();
     $display("OUTPUT  %0d of %0d words, %0d misses", received_count, expected_count, output_misses);
     $display("AHB  %0d misses", ahb_errors);
+    if (pauses_queued != 0)
+      $display("PAUSE  %0d of %0d done", pauses_done, pauses_queued);
     if (bench_errors == 0 && output_misses == 0 && ahb_errors == 0 && received_count == expected_count)
       $display("BENCH PASS");
     else

@@ -39,6 +39,8 @@ module engine_tb;
   logic          s_axis_tuser = 1'b0;
   logic          s_axis_tlast = 1'b0;
   logic          pending_valid = 1'b0;
+  logic          hold_off = 1'b0;
+  logic          accepted;
   pulse_config_t pending_config = '0;
   logic          pending_take;
   logic          pulse_started;
@@ -62,6 +64,7 @@ module engine_tb;
   logic          block_overflow;
   logic [8:0]    consumed;
   logic          buffer_write;
+  logic          buffer_grant;
   logic [7:0]    buffer_write_address;
   logic [31:0]   buffer_write_data;
 
@@ -85,7 +88,7 @@ module engine_tb;
     .clk                  (clk),
     .rst_sync_n           (rst_sync_n),
     .scan_en              (1'b0),
-    .hold_off             (1'b0),
+    .hold_off             (hold_off),
     .s_axis_tdata         (s_axis_tdata),
     .s_axis_tvalid        (s_axis_tvalid),
     .s_axis_tready        (s_axis_tready),
@@ -109,6 +112,7 @@ module engine_tb;
     .buffer_write         (buffer_write),
     .buffer_write_address (buffer_write_address),
     .buffer_write_data    (buffer_write_data),
+    .buffer_grant         (buffer_grant),
     .processing_pulse     (processing_pulse),
     .processing_replica   (processing_replica),
     .processing_mask      (processing_mask),
@@ -136,6 +140,7 @@ module engine_tb;
     .buffer_write         (buffer_write),
     .buffer_write_address (buffer_write_address),
     .buffer_write_data    (buffer_write_data),
+    .buffer_grant         (buffer_grant),
     .processing_pulse     (processing_pulse),
     .processing_replica   (processing_replica),
     .processing_mask      (processing_mask),
@@ -271,6 +276,8 @@ module engine_tb;
       s_axis_tlast  <= beats[index][32];
       s_axis_tdata  <= beats[index][31:0];
       @(negedge clk);
+      while (hold_off && !accepted)
+        @(negedge clk);
       s_axis_tvalid <= 1'b0;
       s_axis_tuser  <= 1'b0;
       s_axis_tlast  <= 1'b0;
@@ -287,8 +294,12 @@ module engine_tb;
     end
   end
 
+  // With hold-off the driver keeps a beat until it is taken
+  always @(posedge clk)
+    accepted = s_axis_tvalid & s_axis_tready;
+
   always @(negedge clk) begin
-    if (s_axis_tvalid & ~s_axis_tready)
+    if (s_axis_tvalid & ~s_axis_tready & ~hold_off)
       fail("s_axis_tready low out of reset");
     if (event_overflow && !overflow_allowed)
       fail("sample dropped");
@@ -368,6 +379,7 @@ module engine_tb;
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("ahb=%d", ahb_traffic));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("hold_off=%b", hold_off));
     void'($urandom(seed));
 
     $readmemh({case_folder, "/counts.hex"}, counts);

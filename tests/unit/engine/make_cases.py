@@ -173,12 +173,12 @@ def build_cases():
     cases.append(case)
 
     # A pulse without tlast ends at the next first sample: with samples still
-    # in the FIFO (270 at full rate), and with the FIFO empty. The second
+    # in the FIFO (200 at full rate), and with the FIFO empty. The second
     # pulse is short because the first one's last block holds most of the
     # input buffer until the engine is free. Then a pulse at full rate that
     # overflows the FIFO, and a normal one after it.
     case = Case("framer", filters)
-    case.pulse(random_words(generator, 270, 8000), 0x01, gap=0, ends=False)
+    case.pulse(random_words(generator, 200, 8000), 0x01, gap=0, ends=False)
     case.pulse(random_words(generator, 30, 8000), 0x00, lead=0, ends=False)
     case.pulse(random_words(generator, 50, 8000), 0x00, lead=30)
     case.pulse(random_words(generator, 900, 8000), 0x00, gap=0, overflow=True)

@@ -42,8 +42,8 @@ verilator --lint-only -Wall --top-module pcp_framer tests/unit/engine/lint.vlt \
   rtl/pcp_pkg.sv rtl/pcp_clock_gate.sv rtl/pcp_framer.sv tb/models/sg13g2_slgcp_1.v
 
 runs=(
-  "case=random"
-  "case=random stall=30 ahb=1 seed=2"
+  "case=random hold_off=1"
+  "case=random stall=30 ahb=1 seed=2 hold_off=1"
   "case=impulse"
   "case=full_scale ahb=1 seed=3"
   "case=masks stall=10 seed=4"

@@ -51,7 +51,7 @@ module fabric_tb;
   logic        compute_in_reset;
 
   shadow_t       fabric_shadow;
-  logic          shadow_changed;
+  logic          commit;
   shadow_t       shadow;
   logic          shadow_valid;
   logic [2:0]    status_set;
@@ -132,7 +132,7 @@ module fabric_tb;
     .hrdata            (hrdata),
     .compute_in_reset  (compute_in_reset),
     .fabric_shadow     (fabric_shadow),
-    .shadow_changed    (shadow_changed),
+    .commit            (commit),
     .status_set        (status_set),
     .memory_start      (memory_start),
     .memory_write      (memory_write_request),
@@ -150,7 +150,7 @@ module fabric_tb;
     .hresetn          (hresetn),
     .compute_in_reset (compute_in_reset),
     .fabric_shadow    (fabric_shadow),
-    .shadow_changed   (shadow_changed),
+    .commit           (commit),
     .clk              (clk),
     .rst_sync_n       (rst_sync_n),
     .fabric_in_reset  (fabric_in_reset),
@@ -223,7 +223,7 @@ module fabric_tb;
   logic [31:0] solo_hrdata;
   logic [2:0]  solo_status_set;
   shadow_t     solo_shadow;
-  logic        solo_shadow_changed;
+  logic        solo_commit;
   logic        solo_memory_start;
   logic        solo_memory_write;
   logic        solo_memory_replica;
@@ -245,7 +245,7 @@ module fabric_tb;
     .hrdata            (solo_hrdata),
     .compute_in_reset  (1'b0),
     .fabric_shadow     (solo_shadow),
-    .shadow_changed    (solo_shadow_changed),
+    .commit            (solo_commit),
     .status_set        (solo_status_set),
     .memory_start      (solo_memory_start),
     .memory_write      (solo_memory_write),
@@ -455,8 +455,8 @@ module fabric_tb;
     check(u_status_cdc.u_source.state == 0 && !u_status_cdc.request && !u_status_cdc.acknowledge,
           {what, ": status handshake idle"});
     check(!replica_request && !template_request, {what, ": no memory request left"});
-    check(shadow_valid && shadow == fabric_shadow && !u_config_cdc.dirty,
-          {what, ": shadow equals the registers"});
+    check(shadow_valid && shadow == u_config_cdc.committed && !u_config_cdc.dirty,
+          {what, ": compute copy equals the committed set"});
   endtask
 
   // ===========================================================================
@@ -473,6 +473,7 @@ module fabric_tb;
   localparam logic [11:0] ADDRESS_THRESHOLD1 = 12'h01C;
   localparam logic [11:0] ADDRESS_THRESHOLD2 = 12'h020;
   localparam logic [11:0] ADDRESS_STATUS     = 12'h024;
+  localparam logic [11:0] ADDRESS_COMMIT     = 12'h028;
 
   logic [11:0] register_address [9] = '{ADDRESS_CTRL, ADDRESS_IFFT_MASK, ADDRESS_WIN_START,
                                         ADDRESS_WIN_OFFSET, ADDRESS_WIN_WIDTH, ADDRESS_THRESHOLD0,
@@ -500,13 +501,16 @@ module fabric_tb;
       read_expect(register_address[i], ~value & register_mask[i], "register inverse");
     end
 
-    // ID ignores writes, free space reads zero
+    // ID ignores writes, COMMIT reads zero, free space reads zero
     write_ok(ADDRESS_ID, 32'h0);
     read_expect(ADDRESS_ID, 32'h5043_5001, "ID after write");
+    write_word(ADDRESS_COMMIT, 32'hFFFF_FFFF, response);
+    check(response.waits == 0 && !response.error, "COMMIT write has no wait state");
+    read_expect(ADDRESS_COMMIT, 32'h0, "COMMIT reads zero");
     for (int i = 0; i < 12; i++) begin
       logic [11:0] free_address;
-      free_address = 12'h028 + 12'((($urandom % 246)) * 4);
-      if (i == 0) free_address = 12'h028;
+      free_address = 12'h02C + 12'((($urandom % 245)) * 4);
+      if (i == 0) free_address = 12'h02C;
       if (i == 1) free_address = 12'h3FC;
       write_ok(free_address, 32'hFFFF_FFFF);
       read_expect(free_address, 32'h0, "free register space");
@@ -673,26 +677,32 @@ module fabric_tb;
   // Configuration copy
   // ===========================================================================
 
-  // Time from the end of a write's data phase to the new value in the
-  // compute shadow, with the write placed at each phase of a copy
+  // Time from the end of a commit's data phase to the new value in the
+  // compute copy, with the commit placed at each phase of an earlier copy.
+  // A write without a commit must not reach the compute copy.
   task automatic test_config_delay();
     realtime longest;
     realtime written;
     logic [15:0] value;
     longest = 0;
+    write_ok(ADDRESS_THRESHOLD1, 32'h7777);
+    settle(30);
+    check(shadow.threshold1 != 16'h7777, "a write without a commit stays out of the compute copy");
     for (int trial = 0; trial < 60; trial++) begin
       if (trial % 2 == 0) begin
         write_ok(ADDRESS_WIN_OFFSET, 32'(trial + 1000));
+        write_ok(ADDRESS_COMMIT, 32'h0);
         repeat (trial % 17) hclk_edge();
       end
-      value  = 16'(trial * 7 + 3);
+      value = 16'(trial * 7 + 3);
+      write_ok(ADDRESS_THRESHOLD1, 32'(value));
       hsel   = 1'b1;
       htrans = 2'b10;
-      haddr  = ADDRESS_THRESHOLD1;
+      haddr  = ADDRESS_COMMIT;
       hwrite = 1'b1;
       hclk_edge();
       bus_idle();
-      hwdata = 32'(value);
+      hwdata = 32'h0;
       @(posedge hclk);
       written = $realtime;
       #1;
@@ -702,11 +712,11 @@ module fabric_tb;
         if ($realtime - written > 1000) break;
       end
       if ($realtime - written > longest) longest = $realtime - written;
-      check(shadow.threshold1 == value, "shadow takes the write");
+      check(shadow.threshold1 == value, "compute copy takes the commit");
       settle(2);
     end
     settle(30);
-    $display("NOTE  configuration copy: longest %0.1f ns from data phase end to compute shadow", longest);
+    $display("NOTE  configuration copy: longest %0.1f ns from commit data phase end to compute copy", longest);
     check(longest <= 200.0, $sformatf("copy within 200 ns, saw %0.1f ns", longest));
   endtask
 
@@ -833,6 +843,7 @@ module fabric_tb;
 
     // Enable clear gives no pending set
     write_ok(ADDRESS_CTRL, 32'h0);
+    write_ok(ADDRESS_COMMIT, 32'h0);
     settle(25);
     count = strobe_count;
     give_strobe();
@@ -842,6 +853,7 @@ module fabric_tb;
     write_ok(ADDRESS_CTRL, 32'h7);
     write_ok(ADDRESS_IFFT_MASK, 32'hA5);
     write_ok(ADDRESS_THRESHOLD2, 32'h8001);
+    write_ok(ADDRESS_COMMIT, 32'h0);
     settle(25);
     give_strobe();
     check(pending_valid && pending_config.first && pending_config.pulse_number == count + 2
@@ -913,6 +925,7 @@ module fabric_tb;
 
     // A strobe inside a fabric reset finds ENABLE clear too
     write_ok(ADDRESS_CTRL, 32'h1);
+    write_ok(ADDRESS_COMMIT, 32'h0);
     settle(25);
     give_strobe();
     check(pending_valid, "pending set before the fabric reset");
@@ -1019,8 +1032,9 @@ module fabric_tb;
                      which == RESET_COMPUTE ? "compute" : which == RESET_FABRIC ? "fabric" : "both",
                      offset_ns);
     write_ok(ADDRESS_CTRL, 32'h5);
+    write_ok(ADDRESS_WIN_START, $urandom);
     fork
-      write_word(ADDRESS_WIN_START, $urandom, response);
+      write_word(ADDRESS_COMMIT, 32'h0, response);
       begin
         #(offset_ns);
         fork

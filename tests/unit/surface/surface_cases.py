@@ -164,10 +164,11 @@ def directed_pulses(generator):
                         ready=READY_RANDOM))
     pulses.append(Pulse(surface(120, 60), first=True, window_start=119, window_width=64))
 
-    # A pulse without a surface keeps the tracking state
+    # A pulse without a surface sends the next window back to WIN_START
     pulses.append(Pulse(surface(300, 100), first=True, window_start=80, window_width=40))
     pulses.append(Pulse(surface(300, 110), window_offset=400, window_width=0))
-    pulses.append(Pulse(surface(300, 105), window_offset=10, window_width=40))
+    pulses.append(Pulse(surface(300, 105), window_start=70, window_offset=10, window_width=40))
+    pulses.append(Pulse(surface(300, 108), window_start=70, window_offset=10, window_width=40))
 
     # Peaks at the window ends are not candidates; equal maxima take the earliest
     gates = noise(generator, 200, 100)
@@ -309,8 +310,8 @@ def expected_words(pulses, templates):
                                pulse.thresholds)
         corrected = pulse.gates
         saturated = pulse.saturation
+        last_peak = surface["peak"] if surface["found"] else None
         if surface["found"]:
-            last_peak = surface["peak"]
             if pulse.subtract:
                 corrected, flag = model.subtract(pulse.gates, surface["peak"],
                                                  surface["index"], templates)
