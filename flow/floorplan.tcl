@@ -33,7 +33,7 @@ proc um {value} {
 # ---------------------------------------------------------------------------
 
 # Cell area is taken from the synthesis report without the buffers that ABC
-# adds, since those are removed below and would inflate the core
+# adds, since those are removed below and would inflate the utilization
 set file [open $flow_dir/reports/synth_stat.json]
 set stat [json::json2dict [read $file]]
 close $file
@@ -104,32 +104,37 @@ dict for {row width} $row_width {
     set least_width [expr {max($least_width, $width)}]
 }
 
-# A core too small for the aspect limit grows in height, which lowers the
-# utilization below the target; the log states it
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width  [expr {max($least_width, sqrt($core_target))}]
-set core_width  [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
-set core_height [expr {max($core_target / $core_width, $core_width / $max_aspect)}]
-set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
+# The outline is fixed, so the synthesized area sets only the utilization.
+# The die must still hold the core and its margins, and the core the widest
+# macro row, on whole sites and rows.
+set core_x0 $die_margin_x
+set core_y0 $die_margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set sites   [expr {$core_width / $site_width}]
+set rows    [expr {$core_height / $row_height}]
+if {abs($core_x1 + $die_margin_x - $die_width) > 1e-6 || abs($core_y1 + $die_margin_y - $die_height) > 1e-6} {
+    error "outline: a die of $die_width x $die_height um does not hold a core of $core_width x $core_height um and its margins"
+}
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+    error "outline: a core of $core_width x $core_height um is not whole sites and rows"
+}
+if {$least_width > $core_width} {
+    error "outline: the widest macro row needs [format %.2f $least_width] um, the core is $core_width um"
+}
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts "outline: $logic_cells logic cells of [format %.0f $cell_area] um2, $abc_buffers ABC buffers left out"
 puts "outline: [dict size $placed_macros] macros of [format %.0f $macro_area] um2"
 puts "outline: least core width [format %.2f $least_width] um from the widest macro row"
-puts "outline: core [format %.2f $core_width] x [format %.2f $core_height] um,\
+puts "outline: fixed core [format %.2f $core_width] x [format %.2f $core_height] um,\
       aspect [format %.3f [expr {$core_width / $core_height}]],\
       utilization [format %.1f [expr {100 * $utilization}]]% against [format %.0f [expr {100 * $target_utilization}]]%"
-
-set core_x0 $die_margin_x
-set core_y0 $die_margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1  [expr {$core_x1 + $die_margin_x}]
-set die_y1  [expr {$core_y1 + $die_margin_y}]
-puts "outline: die [format %.2f $die_x1] x [format %.2f $die_y1] um"
+puts "outline: fixed die [format %.2f $die_width] x [format %.2f $die_height] um,\
+      [format %.0f [expr {$die_width * $die_height}]] um2"
 
 initialize_floorplan -site $site \
-    -die_area  [list 0 0 $die_x1 $die_y1] \
+    -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 foreach layer $routing_tracks {

@@ -54,6 +54,13 @@ set manufacturing_grid 0.005
 set die_margin_x       10.08
 set die_margin_y       11.34
 
+# Outline fixed at RTL freeze (specification, section 6.6 "RTL freeze").
+# A later RTL change moves the utilization and not the die.
+set core_width         1537.44
+set core_height        1379.70
+set die_width          1557.60
+set die_height         1402.38
+
 # ---------------------------------------------------------------------------
 # Macro rows
 # ---------------------------------------------------------------------------

@@ -12,6 +12,15 @@ source flow/settings.tcl
 # Targets
 # ---------------------------------------------------------------------------
 
+# Outline fixed at RTL freeze (specification, section 6.6 "RTL freeze"):
+# die and core as x0 y0 x1 y1 in um
+set frozen_die         {0 0 1557.60 1402.38}
+set frozen_core        {10.08 11.34 1547.52 1391.04}
+
+# Logic area of the frozen RTL's synthesis, from which the outline was
+# derived at 56%. Later RTL changes keep the outline, so the utilization
+# that they give is reported and not held to 56%.
+set frozen_logic_area  657682
 set least_utilization  0.555
 set most_utilization   0.565
 set most_aspect        1.40
@@ -163,11 +172,35 @@ puts "floorplan check: $database"
 # Outline
 # ---------------------------------------------------------------------------
 
+# The database and the flow's settings must both give the frozen outline
+run_check "fixed outline" {
+    set settings_die  [list 0 0 $die_width $die_height]
+    set settings_core [list $die_margin_x $die_margin_y \
+        [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]
+    set faults {}
+    foreach {name rect frozen settings} [list die $die $frozen_die $settings_die core $core $frozen_core $settings_core] {
+        set placed [list [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]]]
+        foreach {source figures} [list database $placed settings $settings] {
+            foreach value $figures target $frozen {
+                if {abs($value - $target) > 1e-6} {
+                    lappend faults "$name [format {(%.2f %.2f %.2f %.2f)} {*}$figures] in the $source, frozen ($frozen)"
+                    break
+                }
+            }
+        }
+    }
+    lassign $frozen_die  - - die_x1 die_y1
+    lassign $frozen_core core_x0 core_y0 core_x1 core_y1
+    verdict "fixed outline" [expr {![llength $faults]}] \
+        [expr {[llength $faults] ? [join $faults {; }] :
+               "die $die_x1 x $die_y1 um, core [format %.2f [expr {$core_x1 - $core_x0}]] x [format %.2f [expr {$core_y1 - $core_y0}]] um at ($core_x0, $core_y0)"}]
+}
+
 run_check utilization {
     set file [open $flow_dir/reports/synth_stat.json]
     set stat [json::json2dict [read $file]]
     close $file
-    set area 0.0
+    set logic_area 0.0
     dict for {type count} [dict get $stat modules "\\$design" num_cells_by_type] {
         set master [[ord::get_db] findMaster $type]
         if {$master eq "NULL"} {
@@ -176,19 +209,22 @@ run_check utilization {
         if {[$master isBlock] || [string match sg13g2_buf_* $type]} {
             continue
         }
-        set area [expr {$area + $count * [um [$master getWidth]] * [um [$master getHeight]]}]
+        set logic_area [expr {$logic_area + $count * [um [$master getWidth]] * [um [$master getHeight]]}]
     }
+    set macro_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock]} {
-            set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+            set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
         }
     }
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-    set value [expr {$area / $core_area}]
-    verdict utilization [expr {$value >= $least_utilization && $value <= $most_utilization &&
+    set frozen [expr {($frozen_logic_area + $macro_area) / $core_area}]
+    set value  [expr {($logic_area + $macro_area) / $core_area}]
+    verdict utilization [expr {$frozen >= $least_utilization && $frozen <= $most_utilization &&
                                abs($target_utilization - 0.56) < 1e-9}] \
-        "[format %.1f [expr {100 * $value}]]% of the core at the floorplan, setting [format %.0f [expr {100 * $target_utilization}]]%"
+        "[format %.1f [expr {100 * $frozen}]]% of the core with the frozen RTL's logic, setting [format %.0f [expr {100 * $target_utilization}]]%;\
+         [format %.1f [expr {100 * $value}]]% with the logic synthesized now ([format %.0f $logic_area] um2)"
 }
 
 run_check aspect {

@@ -99,3 +99,8 @@ max    = 16000
 [[goal]]
 figure = "bench_block_cycles"  # steady-state interval between blocks
 max    = 2600
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 1,557.60 x 1,402.38 um, aspect 1.11, 56% starting utilization
+min    = 2184300
+max    = 2184400
