@@ -26,9 +26,10 @@ set_wire_parasitics
 # Slew and capacitance margins of the repair, in percent of the limits
 set eco_slew_margin 10
 
-# Setup margin in ns; the extraction here reads the slow corner a little
-# worse than the sign-off's
-set eco_setup_margin 0.02
+# Setup margin in ns. Routing every net again after the repair moved the
+# slow corner's worst slack by 0.29 ns in route-6, on the locator's peak
+# compare, so the repair aims above zero by part of that move
+set eco_setup_margin 0.10
 
 # Hold margin in ns. Routing every net again, clock nets too, moved hold
 # at the SRAM inputs by up to 0.08 ns: with 0.05 one data input ended
@@ -122,6 +123,49 @@ global_route -end_incremental -verbose
 # beside an input pin whose slew is over, or beside a driver whose load is
 # over
 global_route -start_incremental
+
+# The replica macro takes the same AHB write word into both halves, so one
+# net reaches DIN[k] and DIN[k + 32] about 430 um apart. In route-8 such a
+# net switched both pins in 0.84 ns (0.60) on the sign-off's extraction,
+# although the extraction here found it within the limit, and a copy of
+# route-9 left DIN[37] at 0.62 ns behind a driver far from the macro. Every
+# SRAM input that shares its net with another SRAM input, or whose driver
+# lies farther than sram_driver_reach from it, gets a buffer of its own
+set sram_driver_reach 100.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] - pin_x pin_y
+        set macro_loads 0
+        set tied 0
+        set reach 0.0
+        foreach other [$net getITerms] {
+            set master [[$other getInst] getMaster]
+            if {[$other isInputSignal] && [$master isBlock]} {
+                incr macro_loads
+            }
+            if {[$other isOutputSignal]} {
+                if {[string match sg13g2_tie* [$master getName]]} {
+                    set tied 1
+                }
+                lassign [$other getAvgXY] - driver_x driver_y
+                set reach [expr {double(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / $dbu}]
+            }
+        }
+        if {!$tied && ($macro_loads > 1 || $reach > $sram_driver_reach)} {
+            lappend violators [list slew [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+}
+set violators [lsort -unique $violators]
+
 buffer_electrical_violators $violators
 legalize_changed $before
 
