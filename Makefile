@@ -22,7 +22,7 @@ export FLOW_DIR RTL_LIST BUTTERFLIES THREADS
 
 rtl_files   = $(shell cat $(RTL_LIST) 2>/dev/null)
 flow_common = flow/settings.tcl flow/setup.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
-summary     = ^(outline|macros|keep-outs|pins|scan|place|supplies|constraints|timing|clocks|route|eco|views|gds|sources|floorplan check):
+summary     = ^(outline|macros|keep-outs|pins|scan|place|supplies|constraints|timing|clocks|route|eco|views|views check|gds|sources|floorplan check):
 
 .PHONY: place route gds views sources final ci-flow timing check-floorplan clean-flow FORCE
 place:
@@ -61,6 +61,22 @@ $(FLOW_DIR)/reports/synth_stat.json: $(FLOW_DIR)/synth.v
 
 .PHONY: synth
 synth: $(FLOW_DIR)/synth.v
+
+# Report only: the same recipe with the unit boundaries kept, for the logic
+# of each unit. Nothing in the flow reads its results.
+units_inputs = $(RTL_LIST) $(rtl_files) flow/synth_units.tcl flow/settings.tcl
+
+$(FLOW_DIR)/synth_units.stamp: $(units_inputs) FORCE
+	$(call stamp,$(units_inputs),BUTTERFLIES=$(BUTTERFLIES))
+
+$(FLOW_DIR)/reports/synth_units.json: $(FLOW_DIR)/synth_units.stamp
+	$(call run_logged,$(YOSYS) -c flow/synth_units.tcl,synth_units)
+
+$(FLOW_DIR)/reports/synth_units.rst: $(FLOW_DIR)/reports/synth_units.json flow/unit_table.py
+	$(PYTHON) flow/unit_table.py $< --design harlech_pcp --out $@
+
+.PHONY: units
+units: $(FLOW_DIR)/reports/synth_units.rst
 
 # ---------------------------------------------------------------------------
 # OpenROAD stages
@@ -124,13 +140,16 @@ $(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/final.gds flow/layout_image.py
 $(FLOW_DIR)/reports/global_route.png: $(FLOW_DIR)/global_route.odb flow/layout_image.py
 	$(call run_logged,$(KLAYOUT) -zz -r flow/layout_image.py -rd input_file=$(FLOW_DIR)/global_route.def -rd image_file=$@,global_route_image)
 
-# The netlists, abstract and SDC come from one session, and the SPEF and
-# Liberty of each corner from a session with that corner alone
+# The netlists and abstract come from one session, the SPEF and Liberty of
+# each corner from a session with that corner alone, and the constraints of
+# each mode from a session with both corners' SPEF
 $(FLOW_DIR)/views.netlist.stamp: $(view_inputs) FORCE
 	$(call stamp,$(view_inputs),VIEW=netlist)
 
 $(VIEWS_DIR)/harlech_pcp.lef: $(FLOW_DIR)/views.netlist.stamp
 	$(call run_logged,VIEW=netlist $(OPENROAD) -no_init -no_splash -exit flow/views.tcl,views.netlist)
+
+$(VIEWS_DIR)/harlech_pcp.v $(VIEWS_DIR)/harlech_pcp.pg.v: $(VIEWS_DIR)/harlech_pcp.lef
 
 # $(1) corner
 define corner_views
@@ -146,6 +165,48 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
 
 view_files = $(VIEWS_DIR)/harlech_pcp.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/harlech_pcp.$(corner).lib)
+
+# $(1) mode
+define mode_views
+$(FLOW_DIR)/views.$(1).stamp: $(view_inputs) FORCE
+	$$(call stamp,$(view_inputs),VIEW=$(1))
+
+$(VIEWS_DIR)/harlech_pcp.$(1).sdc: $(FLOW_DIR)/views.$(1).stamp $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/harlech_pcp.$(corner).spef)
+	$$(call run_logged,VIEW=$(1) $(OPENROAD) -no_init -no_splash -exit flow/views.tcl,views.$(1))
+endef
+
+$(foreach mode,$(MODES),$(eval $(call mode_views,$(mode))))
+
+$(VIEWS_DIR)/harlech_pcp.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@.part
+	mv $@.part $@
+
+hand_off = $(view_files) $(VIEWS_DIR)/harlech_pcp.v $(VIEWS_DIR)/harlech_pcp.pg.v $(VIEWS_DIR)/harlech_pcp.gds \
+           $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/harlech_pcp.$(corner).spef) \
+           $(foreach mode,$(MODES),$(VIEWS_DIR)/harlech_pcp.$(mode).sdc)
+
+# Read-back of the views as the top reads them. VIEWS_CHECK_LEF names
+# another abstract to check in place of the written one.
+VIEWS_CHECK_LEF ?= $(VIEWS_DIR)/harlech_pcp.lef
+views_check_inputs = $(filter-out $(VIEWS_DIR)/harlech_pcp.lef,$(hand_off)) $(VIEWS_CHECK_LEF) \
+                     flow/views_check.tcl flow/views_check_gds.py $(flow_common)
+views_check_run    = CHECK_LEF=$(VIEWS_CHECK_LEF) CHECK_REPORT=$@.part
+
+$(FLOW_DIR)/views_check.stamp: $(views_check_inputs) FORCE
+	$(call stamp,$(views_check_inputs),VIEWS_CHECK_LEF=$(VIEWS_CHECK_LEF))
+
+$(FLOW_DIR)/reports/views_check.txt: $(FLOW_DIR)/views_check.stamp
+	@rm -f $@ $@.part
+	$(call run_logged,$(views_check_run) VIEW=lef $(OPENROAD) -no_init -no_splash -exit flow/views_check.tcl,views_check.lef)
+	$(call run_logged,$(views_check_run) VIEW=slow MODE=func $(OPENROAD) -no_init -no_splash -exit flow/views_check.tcl,views_check.slow.func)
+	$(call run_logged,$(views_check_run) VIEW=slow MODE=shift $(OPENROAD) -no_init -no_splash -exit flow/views_check.tcl,views_check.slow.shift)
+	$(call run_logged,$(views_check_run) VIEW=fast MODE=func $(OPENROAD) -no_init -no_splash -exit flow/views_check.tcl,views_check.fast.func)
+	$(call run_logged,$(views_check_run) VIEW=fast MODE=shift $(OPENROAD) -no_init -no_splash -exit flow/views_check.tcl,views_check.fast.shift)
+	$(call run_logged,$(KLAYOUT) -zz -r flow/views_check_gds.py -rd gds_file=$(VIEWS_DIR)/harlech_pcp.gds \
+	    -rd lef_file=$(VIEWS_CHECK_LEF) -rd report_file=$@.part,views_check.gds)
+	@mv $@.part $@
+	@echo "views check: every view read back without a fault, report in $@"
 
 $(FLOW_DIR)/reports/power_sources.toml: $(FLOW_DIR)/final.odb flow/power_sources.tcl flow/settings.tcl
 	$(call run_logged,$(OPENROAD) -no_init -no_splash -exit flow/power_sources.tcl,power_sources)
@@ -177,7 +238,7 @@ route: eco $(FLOW_DIR)/reports/global_route.png \
 
 gds: $(FLOW_DIR)/final.gds
 
-views: $(view_files)
+views: $(hand_off) $(FLOW_DIR)/reports/views_check.txt
 
 sources: $(FLOW_DIR)/reports/power_sources.toml
 
@@ -193,7 +254,7 @@ CHECK_DB ?= $(FLOW_DIR)/detail_place.odb
 check-floorplan: $(CHECK_DB)
 	$(call run_logged,CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -exit scripts/floorplan_check.tcl,floorplan_check)
 
-ci-flow: detail_place check-floorplan
+ci-flow: detail_place check-floorplan units
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -230,6 +291,7 @@ ci-checks: ci-flow
 	bash scripts/check_surface_loop.sh
 	bash scripts/check_reset_x.sh
 	bash scripts/check_scan_shift.sh --db $(FLOW_DIR)/detail_place.odb
+	bash scripts/check_fifo_fill.sh
 
 ci: ci-models ci-function ci-units ci-checks ci-early
 
@@ -250,6 +312,7 @@ signoff-checks: final
 	bash scripts/check_surface_loop.sh
 	bash scripts/check_reset_x.sh
 	bash scripts/check_scan_shift.sh --db $(FLOW_DIR)/final.odb
+	bash scripts/check_fifo_fill.sh
 
 signoff: signoff-checks
 	@status=0; \
