@@ -129,7 +129,9 @@ runs are named by their plusargs.
 =============================
 
 The cases below came from a second reading of the plan. Each held for the
-plan and is fixed in the specification and the RTL.
+plan and is fixed in the specification and the RTL. Cases 17 to 19 still
+held in the frozen RTL. For each, a directed test was written first and
+failed on that RTL, and the RTL was then changed at the cause.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +166,33 @@ plan and is fixed in the specification and the RTL.
        are ignored until the shadow has crossed after a compute reset, and
        samples are dropped until a first sample that finds a pending set.
      - bench review
+   * - 17
+     - Software changes ``CTRL.REPLICA_SEL`` and ``IFFT_MASK`` with two
+       writes. A strobe more than 200 ns after the first write and before
+       the second gave the next pulse the new replica with the old mask,
+       with no flag in its record.
+     - serious
+     - Register writes reach pulses only through ``COMMIT``, which copies
+       the whole shadow set into the committed set. The 200 ns rule applies
+       to the commit.
+     - bench review (both write orders); fabric unit bench
+   * - 18
+     - With the last peak at gate 1,000 and ``WIN_OFFSET`` 64, the window
+       of a 900-gate pulse started at 936 and found no surface, and so did
+       every later 900-gate pulse until software cleared ``ENABLE``.
+     - serious
+     - A pulse that follows a pulse with no surface starts its window at
+       ``WIN_START``, so cancellation resumes at the next pulse.
+     - bench review; surface unit bench
+   * - 19
+     - The framer's writes took port A of the input buffer ahead of forward
+       stage 0, so full-rate input stretched stage 0 to about 256 cycles.
+       With the largest surface release (126 cycles) the block interval
+       came to about 2,654 cycles against 2,600.
+     - serious
+     - Stage 0 has priority on port A, and the framer writes only in
+       cycles without a stage 0 read there. Samples wait in the FIFO, which
+       is deepened to 32 entries so that a 200-cycle output pause at the
+       largest surface release still loses nothing.
+     - bench workload (fixed and moving peak, ``FIGURE block_cycles``);
+       check_fifo_fill.sh at one sample in 13 cycles with 200-cycle pauses

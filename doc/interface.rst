@@ -96,7 +96,7 @@ and ``hresp`` low.
 -------------
 
 All registers are 32 bits wide. Unlisted bits read 0 and ignore writes.
-Addresses from 0x028 to 0x3FC read 0 and ignore writes, with an OKAY
+Addresses from 0x02C to 0x3FC read 0 and ignore writes, with an OKAY
 response. Every register resets to 0 except ``ID``.
 
 =======  ==============  ====  ================================================
@@ -114,12 +114,16 @@ Address  Name            Type  Fields
 0x020    ``THRESHOLD2``  RW    15:0 signed Q1.15 offset threshold
 0x024    ``STATUS``      W1C   0 ``OVERRUN``, 1 ``OVERFLOW``, 2 ``MISSED``,
                                8 ``COMPUTE_RESET`` (read only, live)
+0x028    ``COMMIT``      WO    a write of any value copies the shadow set into
+                               the committed set; reads 0
 =======  ==============  ====  ================================================
 
 ``CTRL``, ``IFFT_MASK``, ``WIN_*`` and ``THRESHOLD*`` form the shadow set.
-A pulse uses them only through the pending set that a strobe makes
-(specification, section 2.10), so a write never changes a pulse in flight.
-A read returns the value last written.
+A write to them has no effect on pulses until ``COMMIT`` is written. A
+pulse uses the committed set only through the pending set that a strobe
+makes (specification, section 2.10), so neither a write nor a commit
+changes a pulse in flight. A read returns the value last written, whether
+or not it has been committed.
 
 3.3 Memory windows
 ------------------
@@ -151,13 +155,24 @@ pass                                           pass ends; the block in flight
                                                the new one
 AHB access to the template while the           the AHB access waits for a
 subtractor reads templates                     cycle with no template read
+sample write and forward stage 0 read on       stage 0 reads; the sample waits
+port A of the input buffer                     in the FIFO for a cycle without
+                                               a stage 0 read on port A
+                                               (specification, section 5.2)
 AHB write to the replica or template that a    order free: the pulse uses the
 pulse in flight uses, outside the cases above  old or the new word
-configuration write during a pulse             no effect on pulses in flight;
-                                               later strobes take it
+configuration write without a later            no effect on any pulse
+``COMMIT``
+commit during a pulse                          no effect on pulses in flight;
+                                               later strobes take the
+                                               committed set
                                                (specification, section 2.10)
-configuration write less than 200 ns before    the strobe takes the old or
-a strobe                                       the new value
+commit less than 200 ns before a strobe        the strobe takes the whole old
+                                               committed set or the whole
+                                               new one, never a mix
+strobe between two configuration writes        the strobe takes the committed
+that belong together                           set, which holds neither write
+                                               until ``COMMIT``
 strobe while a pulse is in flight              ``OVERRUN`` set, the pulse's
                                                record flag set, the pending
                                                set replaced

@@ -21,9 +21,43 @@ leave in the east on a 32-bit AXI4-Stream, followed by a surface record for
 each pulse. An AHB-Lite slave in the north, on the fabric clock, holds the
 configuration and loads the replica and template memories.
 
-The macro is hardened flat on IHP SG13G2 as ``harlech_pcp``. It holds about
-32,000 cells and six SRAM macros. The backend ASIC carries two instances,
-one for each polarization.
+The macro is hardened flat on IHP SG13G2 as ``harlech_pcp``, with six SRAM
+macros. The backend ASIC carries two instances, one for each polarization.
+
+The plan sized the block at about 32,000 cells. The trial synthesis with
+one butterfly (run synth-b1, record "Run record: trial netlist") counted
+45,598 logic cells, so the planned size is corrected to about 44,600 logic
+cells, the count of the frozen RTL's synthesis (44,641). The design is
+neither padded nor cut to meet the earlier figure. The RTL changes after
+the freeze (section 6.6) bring the flat synthesis to 48,411 logic cells,
+within the ceiling of 64,000.
+
+The logic is spread over the units as given below. The figures come from
+a synthesis of the same RTL that keeps the unit boundaries (``make
+units``), which gives 52,470 logic cells in all, because no logic is
+shared or optimized across a boundary. They are shares of the flat
+netlist, not exact counts of it.
+
+=========================  ===========  ==========  ===========  ======
+Unit                       Logic cells  Flip-flops  Area (um2)   Share
+=========================  ===========  ==========  ===========  ======
+engine                     13,662       1,879       204,709      27.8%
+locator                    13,850       1,043       164,772      22.4%
+subtractor                 13,076       842         155,056      21.1%
+framer                     8,821        1,930       153,375      20.8%
+crossings                  1,877        467         35,415       4.8%
+AHB slave and registers    758          151         12,410       1.7%
+pulse control              423          142         10,402       1.4%
+top level                  3            0           22           0.0%
+total                      52,470       6,454       736,162      100.0%
+=========================  ===========  ==========  ===========  ======
+
+The engine's complex multiplier accounts for about 8,800 of its cells. The
+locator's squares, threshold products and window counters and the
+subtractor's complex product and gate buffer control make up most of the
+rest. The framer's 32-entry sample FIFO takes about half of its cells,
+and the crossings hold the committed set of the configuration
+(section 2.10).
 
 2 Function
 ==========
@@ -137,11 +171,13 @@ The locator computes the power P(g) = I^2 + Q^2 of each gate as an unsigned
 
 The window is placed before the pulse's first gate arrives.
 
-* If the pulse's set is marked first (section 2.10), or no pulse since the
-  last pulse with a first set (that one included) has found a surface, the
-  window starts at ws = ``WIN_START``.
+* If the pulse's set is marked first (section 2.10), or the previous pulse
+  found no surface, the window starts at ws = ``WIN_START``.
 * Otherwise ws = max(0, q - ``WIN_OFFSET``), where q is the peak gate of
-  the latest pulse that found a surface.
+  the previous pulse.
+
+The previous pulse is the last pulse that the locator processed since the
+last compute reset. A pulse dropped whole (section 2.11) is not processed.
 
 The window width is w = min(``WIN_WIDTH``, 128). The window holds the gates
 ws to we, with we = min(ws + w - 1, N - 1), and its length is
@@ -157,9 +193,11 @@ thresholds T0, T1 and T2 (``THRESHOLD0`` to ``THRESHOLD2``, signed Q1.15)
 for which D x 2^15 >= T x P(q). The thresholds are normally set in rising
 order, so that the index grows as the true peak lies further after q.
 
-A pulse that finds a surface becomes the latest such pulse for the window
-of the next one. A pulse that finds none leaves the tracking state as it
-was.
+A pulse that finds no surface sends the next pulse's window back to
+``WIN_START``. A window that lost the surface, for example when the pulse
+length shrinks below the tracked peak, therefore recovers at the next pulse
+without software action: the pulse after the one that found no surface
+searches from ``WIN_START`` again.
 
 2.8 Clutter subtractor
 ----------------------
@@ -226,27 +264,33 @@ and ``m_axis_tlast`` high. It closes a packet that the reset cut.
 2.10 Pulse configuration
 ------------------------
 
-The configuration registers of the fabric domain form the shadow set. The
-shadow is copied to the compute domain after every change. A strobe
-(``pulse_strobe`` high for one ``clk`` cycle) that is accepted does the
-following.
+The configuration registers of the fabric domain form the shadow set.
+Writes to them have no effect on pulses until software writes ``COMMIT``,
+which copies the whole shadow set into the committed set in that write's
+data phase. The committed set is copied to the compute domain after every
+commit, as one transfer, so the compute domain never holds part of one
+commit and part of another. Registers that belong together but take
+several writes (``CTRL.REPLICA_SEL`` and ``IFFT_MASK``, for example) are
+written first and then committed once. A strobe (``pulse_strobe`` high for
+one ``clk`` cycle) that is accepted does the following.
 
 * The strobe count, a 16-bit counter cleared by a compute reset, is
   incremented.
-* If ``ENABLE`` is set in the copied shadow, the copy becomes the pending
-  set, with the new strobe count as its pulse number.
+* If ``ENABLE`` is set in the copied committed set, the copy becomes the
+  pending set, with the new strobe count as its pulse number.
 * The first set that a pulse takes after a compute reset, or after a
   strobe with ``ENABLE`` clear, is marked first.
 * If ``ENABLE`` is clear, no pending set remains.
 
 A strobe is accepted while the compute domain is out of reset and the
-shadow has reached it after that reset. The shadow reaches the compute
-domain at most 40 ``clk`` cycles after ``rst_n`` rises, provided the
-fabric domain is out of reset.
+committed set has reached it after that reset. The committed set reaches
+the compute domain at most 40 ``clk`` cycles after ``rst_n`` rises,
+provided the fabric domain is out of reset.
 
-A configuration write takes effect for every strobe that is accepted
-200 ns or more after the write's data phase ends. For a strobe that comes
-sooner, either the old or the new value is used.
+A commit takes effect for every strobe that is accepted 200 ns or more
+after the ``COMMIT`` write's data phase ends. For a strobe that comes
+sooner, either the whole old committed set or the whole new one is used.
+A fabric reset clears the shadow and the committed set together.
 
 A pulse takes the pending set when its first sample is accepted, and keeps
 it until its record has left, so every pulse is processed with exactly one
@@ -268,8 +312,8 @@ the engine can take samples.
   take one more sample, or while every entry of the framer's four-pulse
   table is in use. No sample is then dropped for room.
 
-The framer reads ``HOLD_OFF`` from the copied shadow directly, not through
-a pulse's set. Each beat with ``s_axis_tvalid`` and ``s_axis_tready`` high
+The framer reads ``HOLD_OFF`` from the copied committed set directly, not
+through a pulse's set. Each beat with ``s_axis_tvalid`` and ``s_axis_tready`` high
 is taken by the FIFO or dropped as the table below gives.
 
 =============================================  ===============================
@@ -323,16 +367,18 @@ within 40 ``hclk`` cycles of their event, and a fabric reset clears them.
 
 The two clocks are asynchronous to each other.
 
-========  =======  ==================  ==============  =========================
-Clock     Port     Functional period   Shift period    Drives
-========  =======  ==================  ==============  =========================
-compute   ``clk``  7.30 ns (137 MHz)   40 ns (25 MHz)  framer, engine, locator,
-                                                       subtractor, all SRAMs
-fabric    ``hclk`` 10.0 ns (100 MHz)   40 ns (25 MHz)  AHB slave, registers
-========  =======  ==================  ==============  =========================
+========  ========  ==================  ==============  =========================
+Clock     Port      Functional period   Shift period    Drives
+========  ========  ==================  ==============  =========================
+compute   ``clk``   7.30 ns (137 MHz)   40 ns (25 MHz)  framer, engine, locator,
+                                                        subtractor, all SRAMs
+fabric    ``hclk``  10.0 ns (100 MHz)   40 ns (25 MHz)  AHB slave, registers
+========  ========  ==================  ==============  =========================
 
 Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) stop the
-framer, engine, locator and subtractor clocks while each unit is idle.
+framer, engine, locator and subtractor clocks while each unit is idle. No
+port reaches a gate's enable, so the framer's port registers run on the
+free clock.
 Each SRAM's clock pin sits behind the same gate as the registers that
 capture its read data.
 
@@ -381,8 +427,9 @@ A compute reset, with the fabric running, does the following.
 
 A fabric reset, with the compute domain running, does the following.
 
-* Registers return to their reset values, and the shadow is copied again,
-  so later strobes find ``ENABLE`` clear until software sets it.
+* Registers and the committed set return to their reset values, and the
+  committed set is copied again, so later strobes find ``ENABLE`` clear
+  until software sets and commits it.
 * Pulses in flight finish with the configuration that they carry, and the
   pending set is kept.
 * A memory write in flight either completes with its own address and data
@@ -391,12 +438,12 @@ A fabric reset, with the compute domain running, does the following.
 3.4 Modes
 ---------
 
-========  ============  ==========  ==========================================
-Mode      ``scan_mode`` ``scan_en`` Use
-========  ============  ==========  ==========================================
-func      0             0           normal operation
-shift     1             1           scan shift at 25 MHz in both domains
-========  ============  ==========  ==========================================
+========  =============  ===========  ==========================================
+Mode      ``scan_mode``  ``scan_en``  Use
+========  =============  ===========  ==========================================
+func      0              0            normal operation
+shift     1              1            scan shift at 25 MHz in both domains
+========  =============  ===========  ==========================================
 
 Full scan uses eight chains stitched by placement, seven in the compute
 domain and one in the fabric domain. No chain crosses a clock, and none ends
@@ -413,7 +460,7 @@ Crossing                        Scheme
 ``rst_n`` to compute            reset synchronizer, assertion and release
 compute reset to fabric         two-stage synchronizer
 ``hresetn`` to compute          two-stage synchronizer
-shadow to compute               held data behind a four-phase handshake
+committed set to compute        held data behind a four-phase handshake
 memory request to compute       held address and data behind a four-phase
                                 handshake
 memory response to fabric       held data behind the same handshake
@@ -449,17 +496,43 @@ A 1,024-gate pulse has six blocks. With samples offered every cycle under
 192 + 6 x 2,400 + 250 = 14,850 cycles from its first sample to its last
 output word, against 16,000 (117 us at 137 MHz, inside a 250 us PRI). The
 budget is stated for that case. At one sample in 13 cycles the same pulse
-takes about 17,500 cycles, paced by its input. The surface release
-(section 5.4) can add up to 126 cycles to one block of a pulse.
+takes about 17,500 cycles, paced by its input.
+
+The surface release (section 5.4) can hold the read-out for up to 126
+cycles, when the peak moves from the start of a 128-gate window to its end
+and the last window gate comes early in a read-out. At the port it adds up
+to about 160 cycles to that block, because the block's first gate lies
+inside the window and waits for the decision as well. The longest interval
+between blocks is then about 2,400 + 160 = 2,560 cycles. Forward stage 0
+keeps its 128 cycles under full-rate input, because the framer never takes
+port A from it (section 5.2). The workload run measures
+``FIGURE block_cycles`` over pulses with a fixed surface and pulses whose
+peak moves across a whole window, and ``FIGURE pulse_cycles`` over both.
 
 4.2 Input FIFO
 --------------
 
-The framer holds a FIFO of 16 samples. With ``HOLD_OFF`` clear, a DDC that
+The framer holds a FIFO of 32 samples. With ``HOLD_OFF`` clear, a DDC that
 ignores ``s_axis_tready`` and sends at most one sample in 13 cycles loses no
-sample while every pause of ``m_axis_tready`` lasts 200 cycles or less. The
-engine takes at most one sample in about 12.4 cycles on average, so a faster
-DDC without back-pressure overflows the 256-word input buffer.
+sample while every pause of ``m_axis_tready`` lasts 200 cycles or less.
+Samples wait in the FIFO while forward stage 0 holds port A, and its peak
+fill is then 10 entries. A pause that meets the largest surface release
+adds to the release, because the read-out cannot release held gates while
+``m_axis_tready`` is low, and the next block's stage 0 waits for the
+read-out. The peak fills are given below.
+
+==============================================  =========
+Pause of ``m_axis_tready``                      Peak fill
+==============================================  =========
+none                                            10
+200 cycles, not at a surface release            10
+200 cycles, at the largest surface release      25
+==============================================  =========
+
+A longer pause at the largest release can fill the FIFO and drop samples,
+which sets the pulse's input-overflow flag. The engine takes at most one
+sample in about 12.4 cycles on average, so a faster DDC without
+back-pressure overflows the 256-word input buffer.
 
 4.3 Latency bounds
 ------------------
@@ -484,7 +557,7 @@ Module                 Content
 =====================  =====================================================
 ``harlech_pcp``        top: units, SRAM wrappers, reset synchronizers
 ``pcp_ahb_slave``      AHB-Lite protocol, registers, memory window requests
-``pcp_config_cdc``     shadow copy to the compute domain
+``pcp_config_cdc``     committed set and its copy to the compute domain
 ``pcp_memory_cdc``     memory window requests and responses
 ``pcp_status_cdc``     sticky status events to the fabric domain
 ``pcp_pulse_control``  strobe, strobe count, pending set, flight count
@@ -517,8 +590,13 @@ Instance               Macro                              Use
 =====================  =================================  ==================
 
 The input buffer is a circular store. During forward stage 0 the framer may
-write any position that the stage has already read, and its write takes
-port A ahead of the stage's read in that cycle. The work bank of position i
+write any position that the stage has already read. Stage 0 has priority on
+port A: the framer writes only in cycles in which stage 0 issues no read on
+that port, such as the cycles in which stage 0 waits for the read-out
+interlock (section 5.3) or reads a zero position. A write that stage 0
+keeps off the port waits in a spare register, and the FIFO sends no
+further sample while it waits. Stage 0 therefore takes 128 cycles whatever
+the input rate, and samples that arrive meanwhile wait in the FIFO. The work bank of position i
 is the parity of the eight bits of i, so the two operands of every butterfly
 lie in different banks and each bank sees one read and one write a cycle.
 The product pass and the engine's read of the replica take priority over AHB
@@ -635,11 +713,15 @@ middle         input buffer, channel, work       R0           south
 north edge     template, gate buffer             R0           south
 =============  ================================  ===========  ============
 
-The south row needs a core at least 1,537.3 um wide. The core area is the
-synthesized cell area plus the macro area at 56% utilization. The outline
-declared at RTL freeze (section 6.6), derived from the synthesis of the
-frozen RTL, is given below; the first synthesis had given a die of
-1,557.60 x 1,413.72 um.
+The south row needs a core at least 1,537.3 um wide. The outline was
+derived at RTL freeze (section 6.6) from the synthesized cell area of the
+frozen RTL plus the macro area at 56% utilization, and is now fixed in the
+flow's settings. The first synthesis had given a die of 1,557.60 x
+1,413.72 um. The floorplan stage reports the utilization that the current
+synthesis gives in the fixed core, 58.7% with the 717,802 um2 of logic of
+the RTL after the review changes. The floorplan check reports 60.3% for
+the same netlist, because it counts the cells by its own rule from the
+synthesis report; the two counts were not reconciled.
 
 =====================  ===============================
 Item                   Value
@@ -677,18 +759,45 @@ The clock tree keeps the IHP fanout limit of 8 and hangs each SRAM clock
 pin on the register tree about 0.5 ns ahead of the registers that drive
 and capture it. Full scan replaces every flop with its scan twin before the
 power grid is built, and eight chains are stitched by placement: chains 0
-to 6 on ``clk`` (765 to 779 flops each) and chain 7 on ``hclk`` (320
-flops). No chain crosses a clock or ends on a synchronizer's first stage.
+to 6 on ``clk`` (861 or 862 flops each) and chain 7 on ``hclk`` (415
+flops), as built from the RTL after the review changes. No chain crosses a clock or ends on a synchronizer's first stage.
 
 6.6 RTL freeze
 --------------
 
-The RTL is frozen at commit 0fec15e, and the outline above is derived from
-its synthesis with the synthesis script of commit 5d118d4, which turns off
-state-machine recoding. The only RTL change after the trial
-netlist came from the routed timing: at global route the locator's
+The RTL was frozen at commit 0fec15e, and the outline above is derived
+from its synthesis with the synthesis script of commit 5d118d4, which turns
+off state-machine recoding. The only RTL change between the trial netlist
+and the freeze came from the routed timing: at global route the locator's
 threshold selection and multiplier missed 7.30 ns by 0.395 ns
 (``u_locator.threshold_product[0][23]``), and the selected threshold is
-now registered one cycle ahead, with unchanged results and latency. A
-later RTL change needs a reason from a report, a review or a failing test,
-and a new derivation of the outline.
+now registered one cycle ahead, with unchanged results and latency.
+
+After the freeze the RTL changed once more, for review cases 17 to 19
+(Harlech-PCP design review, section 3): the commit register, the window
+recovery after a pulse without a surface, and the priority of forward
+stage 0 on port A of the input buffer. Each case had a directed test that
+failed on the frozen RTL. The outline was kept, because it is fixed at
+freeze, and the floorplan check fails when the die or the core differs
+from it. A later RTL change needs a reason from a report, a review or a
+failing test.
+
+The routed timing asked for one more change. In route-7 the framer's
+clock gate missed setup by 0.193 ns, because ``s_axis_tvalid`` reached the
+gate's enable and the gate's clock arrives about 1.5 ns before the port
+registers', against which the input budget is set. The framer's port
+registers now run on the free clock, and the gate's enable takes the
+registered beat, with unchanged results and latency.
+
+The FIFO was deepened from 16 to 32 entries with the review changes, because
+with stage 0 holding port A a 200-cycle pause at the largest surface
+release filled 16 entries and dropped samples (section 4.2). The framer's
+wait for port A first took the engine's stage 0 issue combinationally into
+the FIFO read, and the flat synthesis mapped the cone behind it with about
+2,100 more cells than the same RTL with the path cut. A spare write
+register now holds a write that stage 0 keeps off port A, and the FIFO
+read waits on that register alone, which removed those cells. The flat
+synthesis of the changed RTL has 48,411 logic cells, of which the deeper
+FIFO takes about 1,700 and the committed set about 400, and the rest is
+the spread of the delay-driven mapping between runs of a changed
+netlist.
