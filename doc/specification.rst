@@ -29,27 +29,27 @@ one butterfly (run synth-b1, record "Run record: trial netlist") counted
 45,598 logic cells, so the planned size is corrected to about 44,600 logic
 cells, the count of the frozen RTL's synthesis (44,641). The design is
 neither padded nor cut to meet the earlier figure. The RTL changes after
-the freeze (section 6.6) bring the flat synthesis to 48,411 logic cells,
-within the ceiling of 64,000.
+the freeze (section 6.6) bring the flat synthesis to 51,655 logic cells
+(751,196 um2), within the ceiling of 64,000.
 
 The logic is spread over the units as given below. The figures come from
 a synthesis of the same RTL that keeps the unit boundaries (``make
-units``), which gives 52,470 logic cells in all, because no logic is
+units``), which gives 52,458 logic cells in all, because no logic is
 shared or optimized across a boundary. They are shares of the flat
 netlist, not exact counts of it.
 
 =========================  ===========  ==========  ===========  ======
 Unit                       Logic cells  Flip-flops  Area (um2)   Share
 =========================  ===========  ==========  ===========  ======
-engine                     13,662       1,879       204,709      27.8%
+engine                     13,655       1,879       204,902      27.8%
 locator                    13,850       1,043       164,772      22.4%
-subtractor                 13,076       842         155,056      21.1%
-framer                     8,821        1,930       153,375      20.8%
+subtractor                 13,075       842         154,911      21.0%
+framer                     8,817        1,930       153,221      20.8%
 crossings                  1,877        467         35,415       4.8%
 AHB slave and registers    758          151         12,410       1.7%
 pulse control              423          142         10,402       1.4%
 top level                  3            0           22           0.0%
-total                      52,470       6,454       736,162      100.0%
+total                      52,458       6,454       736,054      100.0%
 =========================  ===========  ==========  ===========  ======
 
 The engine's complex multiplier accounts for about 8,800 of its cells. The
@@ -717,11 +717,11 @@ The south row needs a core at least 1,537.3 um wide. The outline was
 derived at RTL freeze (section 6.6) from the synthesized cell area of the
 frozen RTL plus the macro area at 56% utilization, and is now fixed in the
 flow's settings. The first synthesis had given a die of 1,557.60 x
-1,413.72 um. The floorplan stage reports the utilization that the current
-synthesis gives in the fixed core, 58.7% with the 717,802 um2 of logic of
-the RTL after the review changes. The floorplan check reports 60.3% for
-the same netlist, because it counts the cells by its own rule from the
-synthesis report; the two counts were not reconciled.
+1,413.72 um. The floorplan stage and the floorplan check both report the
+utilization that the current synthesis gives in the fixed core, 60.3%
+with the 751,196 um2 of logic of the RTL after the review changes. The
+check also holds the derivation of the outline, 55.9% with the frozen
+RTL's logic.
 
 =====================  ===============================
 Item                   Value
@@ -797,7 +797,10 @@ the FIFO read, and the flat synthesis mapped the cone behind it with about
 2,100 more cells than the same RTL with the path cut. A spare write
 register now holds a write that stage 0 keeps off port A, and the FIFO
 read waits on that register alone, which removed those cells. The flat
-synthesis of the changed RTL has 48,411 logic cells, of which the deeper
-FIFO takes about 1,700 and the committed set about 400, and the rest is
-the spread of the delay-driven mapping between runs of a changed
-netlist.
+synthesis of the RTL with the review changes had 48,411 logic cells, of
+which the deeper FIFO takes about 1,700 and the committed set about 400,
+and the rest is the spread of the delay-driven mapping between runs of a
+changed netlist. With the framer's port registers on the free clock the
+flat synthesis has 51,655 logic cells. The rise was not traced to a
+unit, since the synthesis that keeps the unit boundaries gives the unit
+totals above.
