@@ -208,6 +208,20 @@ $(FLOW_DIR)/reports/views_check.txt: $(FLOW_DIR)/views_check.stamp
 	@mv $@.part $@
 	@echo "views check: every view read back without a fault, report in $@"
 
+# The kit's density rules on the block's GDS, which holds no fill. A report
+# for the chip, outside the sign-off: fill and density are left to it. The
+# deck exits with an error on any broken rule, so the table judges its log.
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+
+$(FLOW_DIR)/reports/density.txt: $(FLOW_DIR)/final.gds flow/density_table.py
+	rm -rf $(FLOW_DIR)/density
+	-$(PYTHON) $(KIT_DRC)/run_drc.py --path=$(FLOW_DIR)/final.gds --topcell=harlech_pcp --density_only \
+	    --density_thr=$(THREADS) --run_dir=$(FLOW_DIR)/density > $(FLOW_DIR)/logs/density.log 2>&1
+	$(PYTHON) flow/density_table.py $(FLOW_DIR)/density --out $@
+
+.PHONY: density
+density: $(FLOW_DIR)/reports/density.txt
+
 $(FLOW_DIR)/reports/power_sources.toml: $(FLOW_DIR)/final.odb flow/power_sources.tcl flow/settings.tcl
 	$(call run_logged,$(OPENROAD) -no_init -no_splash -exit flow/power_sources.tcl,power_sources)
 
@@ -243,7 +257,8 @@ views: $(hand_off) $(FLOW_DIR)/reports/views_check.txt
 sources: $(FLOW_DIR)/reports/power_sources.toml
 
 final: route gds views $(FLOW_DIR)/reports/layout.png $(FLOW_DIR)/reports/power_sources.toml \
-       $(foreach mode,$(MODES),$(FLOW_DIR)/reports/final.$(mode).timing.rpt)
+       $(foreach mode,$(MODES),$(FLOW_DIR)/reports/final.$(mode).timing.rpt) \
+       $(FLOW_DIR)/reports/density.txt
 
 # ---------------------------------------------------------------------------
 # Checks and CI
