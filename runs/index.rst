@@ -11,8 +11,10 @@ at the slow corner (1.08 V, 125 C) with 5% OCV unless a column says
 otherwise. WNS and TNS are setup figures in the ``func`` mode, and hold is
 the worst hold slack. Each run has a short record in this folder, named in
 the last column by its title: Run record: trial netlist; Run record: clock
-tree and routing; Route closure and first sign-off runs; Sign-off run
-NAME.
+tree and routing; Route closure and first sign-off runs; Review changes
+and closure at the fixed outline; Sign-off run NAME; Release 1.0. A run
+whose commit reads "not kept" ran on an intermediate state of the files
+that is not in the project's history, and its record names the change.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +169,73 @@ NAME.
      - drc, lvs, router and antenna clean; SIGNOFF PASS
      - mutants 29 of 30 caught
      - Route closure; Sign-off run signoff-3
+   * - place-r1
+     - not kept
+     - detailed placement of the review changes, outline still derived
+     - +0.130
+     - 0.000
+     - -0.588 (ideal clocks)
+     - --
+     - --
+     - 48,788 cells
+     - Review changes
+   * - route-6
+     - not kept
+     - ECO stage; stopped for the lock and FIFO findings
+     - +0.064 (``func``, own extraction)
+     - 0.000
+     - +0.257 slow, +0.102 fast
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 48,788 cells, 58.1% start
+     - Review changes
+   * - route-7
+     - not kept
+     - views stage; read-back failed on ``s_axis_tvalid``
+     - -0.193 (``func``, own extraction)
+     - -0.264
+     - +0.252 slow, +0.073 fast
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 48,411 cells, 58.7% start
+     - Review changes
+   * - route-8
+     - not kept
+     - sign-off of the routed block (trial-c)
+     - +0.456
+     - 0.000
+     - +0.320 slow, +0.094 fast
+     - 0
+     - drc and lvs pass; 2 replica inputs over slew
+     - 48,397 cells, 62.8 mW
+     - Review changes
+   * - route-9
+     - not kept
+     - sign-off of the routed block (trial-d)
+     - +0.211
+     - 0.000
+     - +0.242 slow, +0.088 fast
+     - 0
+     - 3 replica inputs over slew
+     - 51,623 cells, 63.2 mW
+     - Review changes
+   * - signoff-4
+     - b1b6308
+     - route-10: ``make signoff`` in a clean clone, both modes
+     - +0.233
+     - 0.000
+     - +0.084 slow, +0.059 fast
+     - 0
+     - drc, lvs, router and antenna clean; SIGNOFF PASS
+     - 51,623 cells, die 2.184 mm2, 63.3 mW
+     - Sign-off run signoff-4; Release 1.0
+   * - release-1.0
+     - a7705a9
+     - ``signoff run --release`` on route-10
+     - +0.233
+     - 0.000
+     - +0.084 slow, +0.059 fast
+     - 0
+     - drc, lvs, router and antenna clean; SIGNOFF PASS, 31 checks
+     - 51,623 cells, die 2.184 mm2, 63.3 mW
+     - Release 1.0

@@ -10,65 +10,79 @@ clock and a 100 MHz AHB-Lite fabric clock.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the GDS of run route-5 as signed off in runs signoff-1 and
-signoff-3: three
+The picture is the GDS of run route-10, the layout of release 1.0: three
 SRAM rows with their pin edges toward the two logic bands, Metal5 straps
 over the SRAMs and TopMetal1 stripes as the supply pins.
 
 ## Status
 
-**Signed off.** The whole `signoff run signoff/harlech_pcp.toml` on the
-routed design gave SIGNOFF PASS in run signoff-3 (commit a53875d): 30
-checks passed, in the `func` and `shift` modes at the slow, typical and
-fast corners; frozen, levels, faults and record had nothing to judge
-(record, because that run wrote the recorded figures). The same layout
-had passed in run signoff-1 (`make signoff`, commit a1cd106), before one
-bench test was added. The excerpts of both reports are records in `runs/`
-("Sign-off run signoff-1", "Sign-off run signoff-3"), and no check failed,
-so `signoff/pending` has no row.
+**Release 1.0, signed off.** In a clean clone, `make signoff` (run
+signoff-4, on commit b1b6308) gave SIGNOFF PASS, and then `signoff run
+signoff/harlech_pcp.toml --release` (run release-1.0, on commit a7705a9)
+gave SIGNOFF PASS too, in the `func` and `shift` modes at the slow,
+typical and fast corners, with the locked limits and the outline goal.
+The clone built the flow at commit a11fc53; the later commits up to
+b1b6308 change documents and add the density report, so no stage ran
+again, and commit a7705a9 adds only the recorded figures and the
+sign-off record. The hand-off views were built from the same database and
+read back. The records are in `runs/` ("Release 1.0", "Sign-off run
+signoff-4"), and `signoff/pending` has no row.
 
-The RTL is frozen at commit 0fec15e. The outline declared at freeze is a
-die of 1,557.60 x 1,402.38 um (2,184,347 um2), core 1,537.44 x 1,379.70 um,
-aspect 1.114, at 55.9% starting utilization, derived from the synthesized
-cell area plus the macros (specification, section 6.6).
+The RTL was frozen at commit 0fec15e, and the outline derived then is
+fixed in the flow: a die of 1,557.60 x 1,402.38 um (2,184,347 um2), core
+1,537.44 x 1,379.70 um, aspect 1.114. After the freeze the RTL changed for
+three review cases (commit register, window recovery, priority of forward
+stage 0 on the input buffer, with a 32-entry FIFO) and for one routed path
+(the framer's port registers); Harlech-PCP specification, section 6.6,
+gives the reasons.
 
 ## Targets and results
 
-Figures come from run signoff-3 (on the files of commit a53875d) unless
-the row names another run. Timing is at the slow
-corner (1.08 V, 125 C) with 5% OCV, hold also at the fast corner
-(1.32 V, -40 C), with parasitics extracted from the routed layout.
+Figures come from run release-1.0 on commit a7705a9 unless the row names
+another run. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV,
+hold also at the fast corner (1.32 V, -40 C), with parasitics extracted
+from the routed layout.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| compute clock `clk`, setup | 7.30 ns, slack >= 0 | +0.325 ns slow, +0.910 ns typical, +1.214 ns fast | signoff-3, a53875d |
-| fabric clock `hclk`, setup | 10.0 ns, slack >= 0 | met (the worst slack of all groups is +0.325 ns) | signoff-3, a53875d |
-| hold, every mode and corner | slack >= 0 | +0.116 ns fast, +0.197 ns typical, +0.309 ns slow | signoff-3, a53875d |
-| scan shift, both domains | 40 ns | setup +25.14 ns slow, hold +0.116 ns fast | signoff-3, a53875d |
-| clock tree | fanout 8, clock-pin slew 150 ps | latency 2.10 ns slow, skew 0.41 ns, slew 54 ps typical | signoff-3, a53875d |
-| SRAM clock lead | about 0.5 ns | 0.47 to 0.51 ns at the slow corner | route-5 flow report, a1cd106 |
-| pulse budget, 1,024 gates | 16,000 cycles | 14,992 cycles | signoff-3 bench, a53875d |
-| block interval | 2,600 cycles | 2,505 cycles | signoff-3 bench, a53875d |
-| butterfly, SRAM read to write | 10 cycles | 9 cycles, every pass | signoff-1 own checks, a1cd106 |
-| surface loop | 13 cycles | 11 cycles, five cases | signoff-1 own checks, a1cd106 |
-| outline | rectangle, aspect <= 1.4, 56% start | 1,557.60 x 1,402.38 um, aspect 1.114, 55.9% start, 67.1% routed | route-5, signoff-3, a53875d |
-| cells (planned 32,000) | 64,000 | 44,616 logic cells, 57,807 placed with buffers | signoff-3, a53875d |
-| routing layers | Metal1 to TopMetal1 | 2.37 m of wire, 87 mm on TopMetal1, none on TopMetal2 | signoff-3, a53875d |
-| static IR drop | 2% per rail | 0.10% (1.2 mV) from the chip straps' 760 crossings | signoff-3, a53875d |
-| power, workload run | -- | 51.1 mW (clock 19.4 mW, macros 7.6 mW) | signoff-3, a53875d |
-| DRC, LVS, antennas, router | clean | 0 markers, 0 antenna nets, LVS matched | signoff-3, a53875d |
-| coverage | 90% lines and branches | 97.9% lines, 97.8% branches | signoff-3, a53875d |
-| mutants | 85% of all, 70% of control | 96.7%, 90.0% | signoff-3, a53875d |
+| compute clock `clk`, setup | 7.30 ns, slack >= 0 | +0.233 ns slow, +0.975 ns typical, +1.258 ns fast | release-1.0 |
+| fabric clock `hclk`, setup | 10.0 ns, slack >= 0 | met (the worst slack of all groups is +0.233 ns) | release-1.0 |
+| hold, every mode and corner | slack >= 0 | +0.059 ns fast, +0.107 ns typical, +0.084 ns slow | release-1.0 |
+| scan shift, both domains | 40 ns | setup +25.03 ns slow, hold +0.059 ns fast | release-1.0 |
+| clock tree | fanout 8, clock-pin slew 150 ps | latency 2.03 ns slow, skew 0.34 ns, slew 94 ps typical | release-1.0 |
+| SRAM clock lead | about 0.5 ns | 0.31 to 0.50 ns slow, 0.15 to 0.23 ns fast, routed | route-10 flow report |
+| pulse budget, 1,024 gates | 16,000 cycles | 14,652 cycles, worst of fixed and moving surface | release-1.0 bench |
+| block interval | 2,600 cycles | 2,543 cycles, moving peak across a 128-gate window | release-1.0 bench |
+| butterfly, SRAM read to write | 10 cycles | 9 cycles, every pass | signoff-4 own checks |
+| surface loop | 13 cycles | 11 cycles, five cases | signoff-4 own checks |
+| sample FIFO, one sample in 13 cycles | no sample lost with output pauses up to 200 cycles | peak fill 25 of 32 | signoff-4 own checks |
+| outline | rectangle, aspect <= 1.4, 56% at freeze | 1,557.60 x 1,402.38 um, aspect 1.114, 55.9% at freeze, 60.3% with the synthesis now, 72.9% routed | release-1.0 |
+| cells (planned 32,000, corrected to 44,600 at freeze) | 64,000 | 51,623 logic cells, 66,500 placed with buffers | release-1.0 |
+| routing layers | Metal1 to TopMetal1 | 2.51 m of wire, 43 mm on TopMetal1, none on TopMetal2 | release-1.0 |
+| static IR drop | 2% per rail | 0.12% (1.5 mV) from the chip straps' 760 crossings | release-1.0 |
+| power, workload run | -- | 63.3 mW (clock 23.7 mW, macros 11.3 mW) | release-1.0 |
+| DRC, LVS, antennas, router | clean | 0 markers, 0 antenna nets, LVS matched | release-1.0 |
+| coverage | 90% lines and branches | 98.0% lines, 97.8% branches | release-1.0 |
+| mutants | 85% of all, 70% of control | 96.7%, 90.0% | release-1.0 |
+
+The logic by unit and the reasons for the count are in Harlech-PCP
+specification, section 1. Power rose from 51.1 mW at the freeze (run
+signoff-3). The workload run
+now holds ten pulses, seven with moving peaks, and the 32-entry FIFO and
+the framer's port registers clock on every sample; the share of each was
+not measured.
 
 ## Open items and known weaknesses
 
 Nothing that the sign-off judges is open. The items below are outside
 its checks or were noted by it, and are written down so that the chip team
-sees them:
+sees them (Harlech-PCP integration, section 7, lists the work left to the
+chip):
 
-- Metal fill and the kit's density rules were not run (the sign-off's drc
-  notes "density was not checked"); TopMetal1 and the lower metals need
-  fill at chip level.
+- The block holds no metal fill. The sign-off's drc notes "density was
+  not checked", and the kit's density deck on the unfilled GDS finds every
+  metal layer under its minimum density, Metal5 at 9.3% and Metal1 at
+  30.9% against 35% (Harlech-PCP integration, section 7).
 - IR drop is static, with ideal supplies at the 760 crossings of the chip's
   TopMetal2 straps; no dynamic drop or current density was judged.
 - Power counts no glitches (activity from a zero-delay run).
@@ -79,12 +93,17 @@ sees them:
 - Scan capture is not simulated and no test patterns were generated; only
   shift through all eight chains is simulated.
 - Synthesis merges the complex multiplier's keep copies, so their fanout
-  split is not in the netlist (Harlech-PCP verification, section 5).
-- Three mutants of the sign-off's mutant check survive, each unseen at the
-  ports for the reasons in Harlech-PCP verification, section 3; a fourth
-  (a threshold bit of the locator) got a new surface test in this pass.
-- The logic is 44,616 cells against the planned 32,000 (within the
-  ceiling of 64,000), so the die is larger than the plan's.
+  split is not in the netlist (Harlech-PCP verification, section 6).
+- Three mutants survive, each unseen at the ports for the reasons in
+  Harlech-PCP verification, section 3.
+- The flow's own extraction reads the routed block 0.1 to 0.2 ns worse
+  than the sign-off's, and its worst `func` path, in the locator, sits
+  near zero there; the sign-off's figure above is the one that counts.
+- The Liberty models are written in the `func` mode, so `scan_en` and
+  `scan_mode` carry no arcs, and their setup and hold values are single
+  figures, not tables. The abstract carries no antenna figures. The SDC
+  views are exact for setup at the slow corner and hold at the fast
+  corner only (Harlech-PCP integration, section 6).
 
 ## Layout of the repository
 
@@ -98,28 +117,29 @@ sees them:
 | `flow/` | Yosys and OpenROAD scripts, one a stage, driven by the Makefile |
 | `scripts/` | the project's own checks and the sign-off excerpt |
 | `signoff/` | sign-off configuration, locked limits, supply sources |
-| `doc/` | specification, interface, design review, verification |
+| `doc/` | specification, interface, design review, verification, integration |
 | `runs/` | run table, run records, sign-off excerpts and recorded figures |
 
 ## Flow
 
 `make place`, `make route` and `make final` run the flow by stage:
-synthesis, floorplan, scan replacement, power grid, global placement with
-scan stitching and port buffers, detailed placement, clock tree, global
-route, detailed route, and the ECO stage, which repairs the routed block on
-its own extraction and routes it again. `make final` adds the GDS, the
-hand-off views in `build/flow/views` (netlist with and without supplies,
-abstract LEF, SDC, and SPEF and Liberty for the slow and the fast corner,
-each from a session with that corner alone), the layout picture and the
-IR-drop supply sources. Each stage saves its database and reruns only when
-the content of its inputs changes.
+synthesis, floorplan at the fixed outline, scan replacement, power grid,
+global placement with scan stitching and port buffers, detailed placement,
+clock tree, global route, detailed route, and the ECO stage, which repairs
+the routed block on its own extraction and routes it again. `make final`
+adds the GDS, the hand-off views in `build/flow/views` with their
+read-back (Harlech-PCP integration, section 6), the layout picture, the
+IR-drop supply sources and the kit's density deck on the unfilled GDS
+(`make density`, a report for the chip and no sign-off check). Each stage saves its database and reruns only when
+the content of its inputs changes. `make units` writes the logic by unit.
 
 `make signoff` builds all of that from a clean checkout, runs the
 project's own checks on the routed design (butterfly latency, surface
-loop, four-state reset simulation, scan shift through all eight chains),
-then the whole `signoff run signoff/harlech_pcp.toml` in both modes, and
-writes an excerpt of its report. The routed flow took about 70 minutes on
-eight threads, and the sign-off run about 30.
+loop, four-state reset simulation, scan shift through all eight chains,
+FIFO fill), then the whole `signoff run signoff/harlech_pcp.toml` in both
+modes, and writes an excerpt of its report. On eight threads the flow to
+the final database took about 50 minutes and the sign-off run about
+25.
 
 ## Tools
 
@@ -138,6 +158,6 @@ make ci
 
 It runs the model's checks, `signoff run signoff/harlech_pcp.toml --only
 lock,design,bench,coverage,mutants`, the unit benches, the flow through
-detailed placement with the floorplan check, the butterfly-latency,
-surface-loop, reset-X and scan-shift checks, and `signoff run --early` on
-the placed database.
+detailed placement with the floorplan check and the logic by unit, the
+butterfly-latency, surface-loop, reset-X, scan-shift and FIFO-fill checks,
+and `signoff run --early` on the placed database.
