@@ -146,8 +146,10 @@ the final database took about 50 minutes and the sign-off run about
 The project needs the installed `signoff` command (version 1.6d), which is
 its sign-off: only its SIGNOFF PASS signs the block off. It also needs
 Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog,
-KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
-`$PDK_ROOT/ihp-sg13g2`. `build/` holds every output and is not kept in the
+KLayout, Python 3 with NumPy, the IHP SG13G2 kit in
+`$PDK_ROOT/ihp-sg13g2`, and the IHP platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`, whose layer resistance and capacitance the flow takes
+before routing. `build/` holds every output and is not kept in the
 repository.
 
 ## Test command
