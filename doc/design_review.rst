@@ -196,3 +196,45 @@ failed on that RTL, and the RTL was then changed at the cause.
        largest surface release still loses nothing.
      - bench workload (fixed and moving peak, ``FIGURE block_cycles``);
        check_fifo_fill.sh at one sample in 13 cycles with 200-cycle pauses
+
+4 Change of release 1.1
+=======================
+
+Release 1.1 puts the pulse's saturation count in record word 0, bits 31:21,
+which release 1.0 sends as zero, and reads ``ID`` as 0x5043_5002. The change
+was worked through the cases below, in which software written for either
+release reads a record of the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - Software written for 1.0 that compares the whole of record word 0
+       with an expected value, or rejects a record whose bits 31:21 are not
+       zero, drops every saturated pulse of a 1.1 block. Software written
+       for 1.1 that reads the count from a 1.0 block reads 0 for a pulse
+       with bit 19 set, and takes a saturated pulse for a clean one.
+     - minor
+     - Bits 31:21 of word 0 were specified as zero in 1.0, and software
+       must mask them. Software tells the releases apart by ``ID``
+       (0x5043_5001 and 0x5043_5002) and takes the count only from 1.1.
+       In both releases bit 19 alone says whether a pulse saturated, and
+       in 1.1 a count above 0 always comes with bit 19 set.
+     - bench ahb (``ID``); bench saturation (bit 19 with every count, 0
+       with bit 19 clear)
+   * - 21
+     - A pulse whose last corrected gate saturates in the cycle before
+       record word 0 leaves the subtractor, with the engine already
+       counting the next pulse, could lose that gate from its count or
+       give it to the next pulse.
+     - minor
+     - The count of the last corrected gate is added to word 0 in the
+       cycle in which it is formed, and the engine's count of a pulse is
+       taken at the transfer of its last block.
+     - bench saturation (pulses A1 and A2, B1 and B2); check_saturation.sh
