@@ -437,7 +437,6 @@ ECO_DIR       = build/eco1
 ECO_SRC       = $(ECO_DIR)/src
 ECO_PATCH     = eco/harlech_pcp_1v1.patch
 ECO_COPY      = rtl model tb tests doc scripts design.json
-ECO_BASE_RUN  = build/signoff/eco1_base
 ECO_ROUTE_RUN = build/signoff/eco1_route
 $(shell mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs)
 eco_copied    = $(shell find $(ECO_COPY) -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
@@ -476,19 +475,15 @@ $(ECO_DIR)/eco_edits.tcl: $(ECO_DIR)/base_netlist.txt $(ECO_DIR)/generic_old.v $
 	    --generic-new $(ECO_DIR)/generic_new.v --synth $(ECO_DIR)/synth.v \
 	    --edits $@ --report $(ECO_DIR)/reports/eco1_plan.txt
 
-# The sign-off's own extraction of the routed 1.0 block
-$(ECO_BASE_RUN)/parasitics/slow_1p08V_125C.spef: $(FLOW_DIR)/final.odb
-	$(SIGNOFF) run signoff/harlech_pcp.toml -j $(SIGNOFF_CORES) --out $(ECO_BASE_RUN) --only parasitics
-
-eco1_inputs = $(FLOW_DIR)/final.odb $(ECO_DIR)/eco_edits.tcl $(ECO_BASE_RUN)/parasitics/slow_1p08V_125C.spef \
-              eco/eco1.tcl eco/eco_common.tcl eco/spef_filter.py flow/routing.tcl $(flow_common)
+eco1_inputs = $(FLOW_DIR)/final.odb $(ECO_DIR)/eco_edits.tcl \
+              eco/eco1.tcl eco/eco_common.tcl flow/routing.tcl $(flow_common)
 
 $(ECO_DIR)/eco1.stamp: $(eco1_inputs) FORCE
 	$(call stamp,$(eco1_inputs))
 
 $(ECO_DIR)/eco1_route.odb: $(ECO_DIR)/eco1.stamp
 	$(call run_logged,FLOW_DIR=$(ECO_DIR) ECO_BASE=$(FLOW_DIR)/final.odb ECO_EDITS=$(ECO_DIR)/eco_edits.tcl \
-	    ECO_SPEF=$(ECO_BASE_RUN)/parasitics ECO_BASE_CHAINS=$(FLOW_DIR)/reports/scan_chains.rpt \
+	    ECO_BASE_CHAINS=$(FLOW_DIR)/reports/scan_chains.rpt \
 	    $(OPENROAD) -no_init -no_splash -exit eco/eco1.tcl,eco1)
 
 # The sign-off's extraction of the ECO database, on which the ECO's timing

@@ -390,8 +390,10 @@ The items below were not checked on the views.
 
 * The timing models carry no power data, and ``scan_en`` and
   ``scan_mode`` have no arcs in them, since the ``func`` mode holds both
-  low. Their timing rests on the budgets of section 4.
-* The abstract carries no antenna data.
+  low. Their timing rests on the budgets of section 4. The 1.1 views add
+  models with those arcs (section 8.3).
+* The abstract carries no antenna data. The 1.1 views add an abstract
+  with it (section 8.3).
 * The extraction is nominal. Its maximum and minimum are the nominal
   capacitance scaled by 1.12 and 0.88, with the resistance unscaled.
 * No crosstalk analysis was run.
@@ -433,3 +435,77 @@ Metal5     9.3%     35 to 60%     route-10
 TopMetal1  9.0%     25 to 70%     route-10
 TopMetal2  0.0%     25 to 70%     route-10
 =========  =======  ============  =============
+
+8 Release 1.1
+=============
+
+Release 1.1 is a functional ECO of release 1.0: the pulse's saturation
+count in record word 0 and a new ``ID``. It is built on the routed 1.0
+database by ``make eco1`` (folder ``build/eco1``), and its own sign-off
+configuration is ``signoff/harlech_pcp_eco1.toml``. Release 1.0 still
+builds with ``make final``, unchanged.
+
+8.1 What the chip sees
+----------------------
+
+The changes at the block's ports and registers are given below. The
+interface document of release 1.1 (Harlech-PCP interface, output packet
+and register map, in the patched copy) defines them.
+
+=========================  ==================================================
+Item                       Change from 1.0
+=========================  ==================================================
+record word 0, 31:21       saturation count of the pulse, held at 2,047
+                           (1.0: zero); a count above 0 comes with bit 19
+``ID`` (0x000)             0x5043_5002 (1.0: 0x5043_5001)
+ports, pins, outline       unchanged
+clocks, resets, budgets    unchanged
+pulse and block cycles     unchanged (14,652 and 2,543 in the workload run)
+=========================  ==================================================
+
+Software that must run on both releases masks bits 31:21 of word 0 and
+reads the count only where ``ID`` gives 1.1 (Harlech-PCP design review,
+case 20).
+
+8.2 Layers
+----------
+
+1.0 holds no spare cells, so the ECO places new cells in sites that held
+fill and removes the dead cells of the old logic. The 1.1 GDS therefore
+differs from 1.0's on every base layer (Activ, GatPoly, contacts and the
+cells' Metal1) in those sites, and on Metal1 to TopMetal1 and their vias
+along the nets that were routed again. The outline, the pins, the macros,
+the supply grid and every 1.0 cell that was kept are where 1.0 had them.
+The chip takes the whole 1.1 GDS and views in place of 1.0's: a metal-only
+patch of 1.0 cannot reproduce 1.1.
+
+8.3 Views
+---------
+
+The 1.1 views are written from the ECO database by the rules of section 6
+and two more.
+
+===================================  =========================================
+View                                 Content
+===================================  =========================================
+``harlech_pcp.slow.func_shift.lib``  timing model at the slow corner with
+                                     the arcs of both modes, ``scan_en`` and
+                                     ``scan_mode`` among them
+``harlech_pcp.fast.func_shift.lib``  the same at the fast corner
+``harlech_pcp.antenna.lef``          the abstract with the antenna figures of
+                                     each signal pin: the gate area that an
+                                     input drives and the diffusion area that
+                                     drives an output
+===================================  =========================================
+
+One model a corner carries both modes, because a model holds no clock
+period and the two modes' models differ only in the case analysis on the
+scan controls: with it lifted, the ``func`` and ``shift`` models agreed
+within 0.00001 ns. The chip reads one model a corner in every mode and
+sets its own case analysis. Arcs that exist only in shift mode then appear
+in ``func`` timing too, and ``rst_n`` gains the arcs of the reset
+synchronizers' scan bypass. Gate area is given on the pin's own layer and
+diffusion on the highest layer that the pin's net reaches inside the
+block. OpenROAD's ``check_antennas`` takes the largest figure of a pin
+and ignores its layer, and no partial metal area is given.
+

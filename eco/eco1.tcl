@@ -13,7 +13,6 @@ set eco_scripts [file dirname [info script]]
 source $eco_scripts/eco_common.tcl
 
 set base_db   $::env(ECO_BASE)
-set spef_dir  $::env(ECO_SPEF)
 set edits     $::env(ECO_EDITS)
 set eco_dir   $flow_dir/eco
 set report    $flow_dir/reports/eco1.txt
@@ -98,8 +97,11 @@ if {[llength $unplaced]} {
 }
 
 # Pins with equal nets to choose from take the nearest that drives fewer
-# than choice_fanout pins
-set choice_fanout 12
+# than choice_fanout pins from a driver stronger than the weakest size.
+# The reset tree's leaves are buf_1 cells that 1.0 loaded up to its
+# recovery limit: in the first trial, four more flops on one of them made
+# a 1.0 reset path 0.53 ns late.
+set choice_fanout 8
 foreach {key names} $eco_choices {
     set slash [string last / $key]
     set inst  [$block findInst [string range $key 0 [expr {$slash - 1}]]]
@@ -125,7 +127,8 @@ foreach {key names} $eco_choices {
         # A copy that drives many pins already is passed over, so that the
         # new loads spread over the 1.0 buffer tree of such a net
         set distance [eco_distance $here $center]
-        if {[llength [eco_loads $net]] >= $choice_fanout} {
+        set weak [expr {$driver ne "NULL" && [string match *_1 [[[$driver getInst] getMaster] getName]]}]
+        if {[llength [eco_loads $net]] >= $choice_fanout || $weak} {
             set distance [expr {$distance + 1000000000}]
         }
         if {$best eq "" || $distance < $best_distance} {
@@ -304,12 +307,13 @@ legalize_new
 set ::clock_tree_built 1
 read_constraints constraints/$design.flow.sdc
 set_wire_parasitics
-read_base_parasitics before
+estimate_all
 report_corner_slacks "eco1 before repair"
 
 # The 1.0 paths keep their own slack, and the repair can only change new
-# cells, so the margins cover the routing of the touched nets alone
-repair_new 0.05 0.05
+# cells. The setup margin covers the routing of the new nets, which the
+# estimate reads short by up to 0.2 ns on the 1.0 block
+repair_new 0.20 0.05
 legalize_new
 report_corner_slacks "eco1 after repair"
 

@@ -242,22 +242,14 @@ proc legalize_new {} {
     }
     check_placement -verbose
 }
-# The 1.0 block's nets take the sign-off's extraction; the nets that the
-# edits touched, and every new one, take the placement estimate
-proc read_base_parasitics {tag} {
-    set list $::eco_dir/$tag.touched.txt
-    set file [open $list w]
-    puts $file [join [dict keys $::eco_touched] \n]
-    close $file
+# Before routing, every net takes the placement estimate. OpenSTA's
+# read_spef replaces the parasitics of every net, so a sign-off SPEF of the
+# 1.0 block read after the estimate left the new nets with no wire at all:
+# in trials eco1-1 to eco1-3 the repair read +0.07 to +0.10 ns where the
+# sign-off's extraction of the routed result read -2.1 to -3.4 ns.
+proc estimate_all {} {
     estimate_parasitics -placement
-    foreach corner {slow fast} {
-        set spef $::eco_dir/$tag.$corner.spef
-        exec python3 [file join $::eco_scripts spef_filter.py] \
-            --spef [signoff_spef $corner] --drop $list --out $spef
-        read_spef -corner $corner $spef
-    }
 }
-
 
 # The sign-off names its extraction of each corner after the cell corner
 proc signoff_spef {corner} {

@@ -435,15 +435,17 @@ def main():
                 raise SystemExit(f"eco: net {top} of the new cone has no partner in the database")
             name, pin = driver
             master, pins = new.cells[name][:2]
-            # A buffer of the database's logic adds nothing; a buffer of new
-            # logic is copied, since it spreads a new net's fanout as the
-            # synthesis sized it
+            # A buffer of the database's logic adds nothing, and neither does
+            # one of the chains that ABC builds for delay, which the 1.0 flow
+            # removed as well (one load in and few out). A buffer that
+            # splits a new net's fanout is copied.
             if BUFFERS.match(master):
                 child = pins["A"]
                 if child not in net_source:
                     stack.append(child)
                     continue
-                if net_source[child][0] == "base":
+                splits = len(new.loads[child]) >= 2 or len(new.loads[top]) >= 6
+                if net_source[child][0] == "base" or not splits:
                     net_source[top] = net_source[child]
                     stack.pop()
                     continue

@@ -12,7 +12,7 @@ otherwise. WNS and TNS are setup figures in the ``func`` mode, and hold is
 the worst hold slack. Each run has a short record in this folder, named in
 the last column by its title: Run record: trial netlist; Run record: clock
 tree and routing; Route closure and first sign-off runs; Review changes
-and closure at the fixed outline; Sign-off run NAME; Release 1.0. A run
+and closure at the fixed outline; Sign-off run NAME; Release 1.0; Run record: functional ECO of 1.1. A run
 whose commit reads "not kept" ran on an intermediate state of the files
 that is not in the project's history, and its record names the change.
 
@@ -239,3 +239,33 @@ that is not in the project's history, and its record names the change.
      - drc, lvs, router and antenna clean; SIGNOFF PASS, 31 checks
      - 51,623 cells, die 2.184 mm2, 63.3 mW
      - Release 1.0
+   * - eco1-1
+     - not kept
+     - ECO on route-10, routed
+     - -3.356
+     - --
+     - +0.073 slow, +0.053 fast
+     - 0
+     - 0 markers, 3 antenna nets fixed
+     - 886 cells added, 504 removed
+     - Run record: functional ECO of 1.1
+   * - eco1-2
+     - not kept
+     - ECO on route-10, routed
+     - -2.149
+     - -225.917
+     - +0.073 slow, +0.053 fast
+     - 0
+     - 0 markers, 6 antenna nets fixed
+     - 1,858 cells added, 504 removed
+     - Run record: functional ECO of 1.1
+   * - eco1-3
+     - not kept
+     - ECO on route-10, routed
+     - -3.016
+     - -249.557
+     - +0.076 slow, +0.054 fast
+     - 0
+     - 0 markers, 7 antenna nets fixed
+     - 1,138 cells added, 504 removed
+     - Run record: functional ECO of 1.1

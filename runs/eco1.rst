@@ -1,0 +1,130 @@
+.. ---------------------------------------------------------------------------
+.. eco1.rst   Run record: functional ECO of release 1.1
+.. ---------------------------------------------------------------------------
+
+=======================================
+Run record: functional ECO of 1.1
+=======================================
+
+1 Change and method
+===================
+
+Release 1.1 adds the saturation count to record word 0 and reads ``ID`` as
+0x5043_5002. The 1.1 RTL is the 1.0 RTL with ``eco/harlech_pcp_1v1.patch``
+applied. It adds 42 flops (the counts and two pending flags) in the engine,
+locator and subtractor, and keeps every 1.0 register. The ECO stage works
+on the routed 1.0 database of ``make final`` (the database of run
+release-1.0, rebuilt exactly on this machine: the 1.0 repair stage again
+read -0.066 ns and +0.073 ns hold on its own extraction).
+
+No tool computes a functional patch, so the ECO is made in three steps.
+
+* ``eco/netlist_eco.py`` compares Yosys's generic netlists of the 1.0 and
+  1.1 RTL, before ABC. A first trial compared the mapped netlists, where
+  ABC's mapping of the new RTL differed all over the block: 4,461 of 6,528
+  registers read as changed for a change in two units. On the generic
+  netlists 101 registers change (``hrdata[1:0]`` for ``ID``,
+  ``m_axis_tdata[31:21]`` and eleven bits of each of the eight output
+  queue entries) and 42 are new. Two 1.0 registers carry other names in
+  1.1, because Yosys keeps either name of a merged pair
+  (``u_engine.stage_valid[8]``, ``u_locator.square_i_low[0]``); they are
+  paired by their next-state function.
+* The same script copies the new mapped cones of those registers into the
+  database. Every net of a cone whose structure (buffers and drive
+  strength aside) already exists in the database is taken from it: 505 of
+  2,357 nets.
+* ``eco/eco1.tcl`` applies the edits, removes the 504 cells of the old
+  cones that drive nothing any more, places the new cells with every 1.0
+  cell locked, clocks the new flops from the nearest leaf of their clock
+  gate's tree with fewer than eight sinks, puts each on the scan chain of
+  the nearest flop of that tree, repairs only new cells (1.0 cells are
+  dont_touch), and routes only the touched nets. ``eco/eco1_final.tcl`` then
+  times the result on the sign-off's extraction of the ECO database and
+  repairs new cells once more where it is short.
+
+2 Trials
+========
+
+The trials are given below. Timing is the setup slack at the slow corner
+on the sign-off's own extraction (``signoff run --only parasitics``) of
+the routed ECO database, read with the flow's constraints.
+
+=======  ===========  =====  =======  ==========  =======  ===============
+Trial    Cells added  Dead   Touched  Router      Antenna  Setup, slow
+                      cells  nets     markers     nets     (sign-off RC)
+=======  ===========  =====  =======  ==========  =======  ===============
+eco1-1   886          504    1,974    0           3, fixed -3.356 ns
+eco1-2   1,858        504    2,959    0           6, fixed -2.149 ns
+eco1-3   1,138        504    2,249    0           7, fixed -3.016 ns
+eco1-4   --           504    2,349    running     --       --
+=======  ===========  =====  =======  ==========  =======  ===============
+
+In every trial no 1.0 cell moved or changed size, the detailed router kept
+the wires of the untouched nets without a stop (the earlier DRT-1010 of the
+1.0 repair stage did not appear), and hold stayed at +0.073 ns slow and
++0.053 ns fast.
+
+eco1-1 copied the cones without the synthesis's buffers, as the 1.0 flow
+removes them at the floorplan. Two new gates then drove 24 and 22 pins
+(``eco1_cell_29``, a nand3_1 switching in 2.99 ns), and the output register
+``m_axis_tdata[21]`` missed by 3.356 ns. ``repair_design``, which would
+buffer them, stopped at once with RSZ-3006 on a net that also loads 1.0
+cells, which the repair may not touch, and it had replaced the sign-off's
+parasitics of every net with estimates before it stopped. The new flops'
+resets had been put on the nearest copy of the reset net, a buf_1 leaf
+that then drove 27 pins, and a ``rst_n`` path missed its 7.30 ns maximum
+delay by 0.745 ns. The second round of this trial also cleared 21,235
+nets, because its list of 1.0 cells was read as Tcl lists and lost the
+backslashes of the flops' names; it was stopped.
+
+eco1-2 kept every buffer of the synthesis in the copied cones (975 of the
+1,858 cells). The fanout was then spread, but ABC's delay chains stayed:
+the copied subtractor arithmetic from ``sum_q[11]`` to ``store[5][25]``
+ran through 41 stages, every other one a buffer, and missed by 2.149 ns.
+A 1.0 reset path missed by 0.532 ns, with four new flops on buf_1 leaves
+already loaded to twelve pins. The second round's ``repair_timing``
+stopped with RSZ-0074 and rerouted 2,339 nets; it was stopped.
+
+eco1-3 keeps only the buffers that split a new net's fanout (one load in
+and six or more out, or a net into several buffers), drops ABC's delay
+chains (1,129 cells), leaves ``repair_design`` out, and puts each new
+reset, scan-enable and other shared input on the nearest copy of its net
+that drives fewer than eight pins from a buffer stronger than buf_1.
+
+In all three the repair before routing read +0.07 to +0.10 ns, which
+hid the misses. The cause is the order of the parasitics: the stage set
+placement estimates and then read the sign-off's SPEF of the 1.0 block
+for the nets that the edits had not touched, and OpenSTA's ``read_spef``
+replaces the parasitics of every net, so every new net was timed with no
+wire. The sign-off's extraction of eco1-3 shows the same kind of path as
+the others: weak new gates (nand2_1, a21oi_1) driving 0.03 to 0.12 pF of
+wire between new cells that legalization placed up to 253 um from their
+start, from ``u_locator.pulse_saturation_count[1]`` to
+``u_subtractor.m_axis_tdata[22]``, 3.016 ns late.
+
+eco1-4 times the new cells on placement estimates of every net before
+routing, and leaves the sign-off's SPEF to the second round, which reads
+it whole. Its repair started from -2.216 ns, reached -0.373 ns and then
+stopped with ODB-0370 on a move into a 1.0 cell (a dont_touch cell), and
+it was routing when this record was written; ``eco/eco1_final.tcl`` reads
+the sign-off's extraction of it and repairs once more. The second round
+of eco1-3 had stopped with RSZ-0074, building a net's tree from the 1.0
+global routes, and now estimates the nets that it changes from placement.
+
+3 State
+=======
+
+No ECO database has been timed clean on the sign-off's extraction, so
+the ECO configuration has not been run whole, its ``[frozen]`` table
+holds no exception yet (the stage writes it from the final database) and
+its goals are not set. What remains, in order: a setup repair of new
+cells that does not stop on 1.0 cells (``repair_timing`` with gate
+cloning and pin swaps left out, or buffering alone), the second round on
+the sign-off's extraction, the ECO configuration whole with the
+``[frozen]`` table, the goals from the figures of this record, the 1.1
+views (``make eco1-views``) and the release run.
+
+Release 1.0 is not affected: the same clean clone of commit b8f90b0
+rebuilt the 1.0 database exactly and ran ``make signoff`` on it again
+(run signoff-5, section 4).
+

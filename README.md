@@ -28,6 +28,28 @@ sign-off record. The hand-off views were built from the same database and
 read back. The records are in `runs/` ("Release 1.0", "Sign-off run
 signoff-4"), and `signoff/pending` has no row.
 
+**Release 1.1, open, not signed off.** Release 1.1 adds the pulse's
+saturation count to record word 0 (bits 31:21) and reads `ID` as
+0x5043_5002 (Harlech-PCP integration, section 8). The change is a patch
+in `eco/`, which make applies to a copy under `build/eco1/src`; the 1.0
+RTL, scripts and `signoff/harlech_pcp.toml` are unchanged, and `make
+final` still rebuilds the 1.0 database exactly. On the 1.1 RTL the bench
+passes its eleven runs bit-exact with the model (a new `saturation` run
+among them), coverage is 98.6% of lines and 98.7% of branches, the
+mutants check passes at 96.7% and 90%, and the workload still gives
+14,652 and 2,543 cycles; CI runs these tests of 1.1 on every landing.
+The ECO stage (`make eco1`) copies the changed cones into the routed 1.0
+database with every 1.0 cell in place and routes only the touched nets,
+with no router marker or antenna net left, but no ECO database has yet
+been timed clean on the sign-off's extraction: the best trial missed
+setup by 2.1 ns at the slow corner (runs/, "Run record: functional ECO of
+1.1"). So the ECO configuration `signoff/harlech_pcp_eco1.toml` has not
+been run whole, its `[frozen]` table holds no exception yet, its goals are
+not set, the 1.1 views have been built and read back on the 1.0 database
+only, and there is no release 1.1. A clean clone of commit b8f90b0
+rebuilt release 1.0 on this machine and `make signoff` passed on it again
+(run signoff-5).
+
 The RTL was frozen at commit 0fec15e, and the outline derived then is
 fixed in the flow: a die of 1,557.60 x 1,402.38 um (2,184,347 um2), core
 1,537.44 x 1,379.70 um, aspect 1.114. After the freeze the RTL changed for
@@ -105,6 +127,24 @@ chip):
   views are exact for setup at the slow corner and hold at the fast
   corner only (Harlech-PCP integration, section 6).
 
+Release 1.1 leaves these open besides (runs/, "Run record: functional
+ECO of 1.1"):
+
+- Setup of the ECO database on the sign-off's extraction, and with it the
+  whole sign-off of the ECO configuration, its `[frozen]` table and goals,
+  the 1.1 views from the ECO database, and the release run.
+- The repair of new cells stops on moves into 1.0 cells (RSZ-3006 in
+  `repair_design`, ODB-0370 in `repair_timing`), since every 1.0 cell is
+  held.
+- The count with `BUTTERFLIES` = 2 is not tested, nor under random output
+  pauses. The saturation run's coincidences rest on two constants of the
+  case generator, which only the own check `check_saturation.sh` watches.
+- Mutants of the seeded draws 1 to 3 leave survivors in 1.0 logic that
+  were not analysed; the default draw's three are shown unobservable.
+- The 1.1 timing model carries both modes' arcs, so arcs of the shift
+  mode appear in `func` timing at the top, and the abstract's antenna
+  figures carry no partial metal area.
+
 ## Layout of the repository
 
 | Folder | Content |
@@ -119,6 +159,7 @@ chip):
 | `signoff/` | sign-off configuration, locked limits, supply sources |
 | `doc/` | specification, interface, design review, verification, integration |
 | `runs/` | run table, run records, sign-off excerpts and recorded figures |
+| `eco/` | the 1.1 change as a patch, its design description, and the ECO stage |
 
 ## Flow
 
@@ -133,13 +174,24 @@ IR-drop supply sources and the kit's density deck on the unfilled GDS
 (`make density`, a report for the chip and no sign-off check). Each stage saves its database and reruns only when
 the content of its inputs changes. `make units` writes the logic by unit.
 
+`make eco1` builds the ECO of release 1.1 in `build/eco1`: the patched
+copy, its synthesis with the 1.0 settings, the generic netlists of both
+RTLs, the plan of changed cones (`eco/netlist_eco.py`), the ECO stage on
+the 1.0 database (`eco/eco1.tcl`), the sign-off's extraction of its result
+and the second round (`eco/eco1_final.tcl`), then the GDS and views of
+the ECO database, with the 1.1 models and abstract (`make
+views-release11`).
+
 `make signoff` builds all of that from a clean checkout, runs the
 project's own checks on the routed design (butterfly latency, surface
 loop, four-state reset simulation, scan shift through all eight chains,
 FIFO fill), then the whole `signoff run signoff/harlech_pcp.toml` in both
-modes, and writes an excerpt of its report. On eight threads the flow to
-the final database took about 50 minutes and the sign-off run about
-25.
+modes, and writes an excerpt of its report. It then builds the ECO,
+runs the own checks on the 1.1 copy and the ECO database (the scan shift
+at the new chain lengths among them) and the whole `signoff run
+signoff/harlech_pcp_eco1.toml`; that second half has not yet completed
+(Status). On eight threads the 1.0 flow to the final database took about
+50 minutes and the sign-off run about 25, and one ECO trial about 40.
 
 ## Tools
 
@@ -162,4 +214,8 @@ It runs the model's checks, `signoff run signoff/harlech_pcp.toml --only
 lock,design,bench,coverage,mutants`, the unit benches, the flow through
 detailed placement with the floorplan check and the logic by unit, the
 butterfly-latency, surface-loop, reset-X, scan-shift and FIFO-fill checks,
-and `signoff run --early` on the placed database.
+and `signoff run --early` on the placed database. For release 1.1 it then
+applies the patch and runs, on the copy, the model's checks, the fabric
+and surface unit benches, `check_saturation.sh` and `signoff run
+signoff/harlech_pcp_eco1.toml --only lock,design,bench`. The patch
+program is needed.
