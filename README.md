@@ -37,7 +37,9 @@ final` still rebuilds the 1.0 database exactly. On the 1.1 RTL the bench
 passes its eleven runs bit-exact with the model (a new `saturation` run
 among them), coverage is 98.6% of lines and 98.7% of branches, the
 mutants check passes at 96.7% and 90%, and the workload still gives
-14,652 and 2,543 cycles; CI runs these tests of 1.1 on every landing.
+14,652 and 2,543 cycles (coverage and mutants from `signoff run --only`
+on the patched sources; CI runs the bench, model checks and unit benches
+of 1.1 on every landing).
 The ECO stage (`make eco1`) copies the changed cones into the routed 1.0
 database with every 1.0 cell in place and routes only the touched nets,
 with no router marker or antenna net left, but no ECO database has yet
