@@ -128,3 +128,26 @@ Release 1.0 is not affected: the same clean clone of commit b8f90b0
 rebuilt the 1.0 database exactly and ran ``make signoff`` on it again
 (run signoff-5, section 4).
 
+4 Release 1.0 rebuilt
+=====================
+
+A clean clone of commit b8f90b0 on this machine ran ``make final`` and
+then ``make signoff`` (run signoff-5). The flow repeated route-10 exactly:
+its repair stage read -0.066 ns setup and +0.073 ns hold on its own
+extraction as before. The sign-off gave SIGNOFF PASS with 31 checks
+passed and the figures of release-1.0, among them the lines below
+(excerpt in this folder, "Sign-off run signoff-5").
+
+=========================================  =========  ===========
+Figure                                     signoff-5  release-1.0
+=========================================  =========  ===========
+setup, ``func``, slow (ns)                 +0.233     +0.233
+hold, ``func``, fast (ns)                  +0.059     +0.059
+hold, ``func``, slow (ns)                  +0.084     +0.084
+logic cells                                51,623     51,623
+power, workload run (mW)                   63.3       63.3
+static IR drop (%)                         0.124      0.12
+pulse and block cycles                     14,652     14,652
+                                           2,543      2,543
+=========================================  =========  ===========
+

@@ -239,6 +239,16 @@ that is not in the project's history, and its record names the change.
      - drc, lvs, router and antenna clean; SIGNOFF PASS, 31 checks
      - 51,623 cells, die 2.184 mm2, 63.3 mW
      - Release 1.0
+   * - signoff-5
+     - b8f90b0
+     - route-10 rebuilt: ``make signoff`` in a clean clone, both modes
+     - +0.233
+     - 0.000
+     - +0.084 slow, +0.059 fast
+     - 0
+     - drc, lvs, router and antenna clean; SIGNOFF PASS, 31 checks
+     - 51,623 cells, die 2.184 mm2, 63.3 mW
+     - Run record: functional ECO of 1.1
    * - eco1-1
      - not kept
      - ECO on route-10, routed
