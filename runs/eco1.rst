@@ -56,7 +56,7 @@ Trial    Cells added  Dead   Touched  Router      Antenna  Setup, slow
 eco1-1   886          504    1,974    0           3, fixed -3.356 ns
 eco1-2   1,858        504    2,959    0           6, fixed -2.149 ns
 eco1-3   1,138        504    2,249    0           7, fixed -3.016 ns
-eco1-4   --           504    2,349    running     --       --
+eco1-4   1,238        504    2,349    0           9, fixed -0.753 ns
 =======  ===========  =====  =======  ==========  =======  ===============
 
 In every trial no 1.0 cell moved or changed size, the detailed router kept
@@ -105,22 +105,28 @@ start, from ``u_locator.pulse_saturation_count[1]`` to
 eco1-4 times the new cells on placement estimates of every net before
 routing, and leaves the sign-off's SPEF to the second round, which reads
 it whole. Its repair started from -2.216 ns, reached -0.373 ns and then
-stopped with ODB-0370 on a move into a 1.0 cell (a dont_touch cell), and
-it was routing when this record was written; ``eco/eco1_final.tcl`` reads
-the sign-off's extraction of it and repairs once more. The second round
-of eco1-3 had stopped with RSZ-0074, building a net's tree from the 1.0
-global routes, and now estimates the nets that it changes from placement.
+stopped with ODB-0370 on a move into a 1.0 cell (a dont_touch cell). The
+routed result reads -0.753 ns setup (TNS -25.843 ns) at the slow corner
+on the sign-off's extraction, and +0.076 ns slow and +0.054 ns fast hold,
+so the estimate before routing and the sign-off's extraction now differ
+by 0.38 ns, against 2 to 3 ns in the trials before. The second round's
+``repair_timing`` again stopped with RSZ-0074 on a 1.0 net's global
+routes, even with placement estimates set before the SPEF was read, and
+then began to route 1,677 nets; it was stopped to land this record, so
+eco1-4 has no final database.
 
 3 State
 =======
 
-No ECO database has been timed clean on the sign-off's extraction, so
+No ECO database has been timed clean on the sign-off's extraction (the
+best, eco1-4, misses setup by 0.753 ns at the slow corner), so
 the ECO configuration has not been run whole, its ``[frozen]`` table
 holds no exception yet (the stage writes it from the final database) and
 its goals are not set. What remains, in order: a setup repair of new
-cells that does not stop on 1.0 cells (``repair_timing`` with gate
-cloning and pin swaps left out, or buffering alone), the second round on
-the sign-off's extraction, the ECO configuration whole with the
+cells that does not stop on 1.0 cells (``repair_timing`` with
+``-skip_pin_swap``, ``-skip_gate_cloning`` and ``-skip_buffer_removal``,
+which it offers), a second round that repairs on the sign-off's
+extraction without RSZ-0074, the ECO configuration whole with the
 ``[frozen]`` table, the goals from the figures of this record, the 1.1
 views (``make eco1-views``) and the release run.
 

@@ -279,3 +279,13 @@ that is not in the project's history, and its record names the change.
      - 0 markers, 7 antenna nets fixed
      - 1,138 cells added, 504 removed
      - Run record: functional ECO of 1.1
+   * - eco1-4
+     - d24bcb9
+     - ECO on route-10, routed; second round stopped
+     - -0.753
+     - -25.843
+     - +0.076 slow, +0.054 fast
+     - 0
+     - 0 markers, 9 antenna nets fixed
+     - 1,238 cells added, 504 removed
+     - Run record: functional ECO of 1.1

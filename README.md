@@ -43,8 +43,8 @@ of 1.1 on every landing).
 The ECO stage (`make eco1`) copies the changed cones into the routed 1.0
 database with every 1.0 cell in place and routes only the touched nets,
 with no router marker or antenna net left, but no ECO database has yet
-been timed clean on the sign-off's extraction: the best trial missed
-setup by 2.1 ns at the slow corner (runs/, "Run record: functional ECO of
+been timed clean on the sign-off's extraction: the best trial, eco1-4,
+missed setup by 0.753 ns at the slow corner (runs/, "Run record: functional ECO of
 1.1"). So the ECO configuration `signoff/harlech_pcp_eco1.toml` has not
 been run whole, its `[frozen]` table holds no exception yet, its goals are
 not set, the 1.1 views have been built and read back on the 1.0 database
