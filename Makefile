@@ -333,18 +333,22 @@ signoff-checks: final
 	bash scripts/check_scan_shift.sh --db $(FLOW_DIR)/final.odb
 	bash scripts/check_fifo_fill.sh
 
-# Release 1.0 is signed off first, then the ECO of release 1.1 is built on
-# its database and signed off with its own configuration and checks
+# Release 1.0 is signed off, and the ECO of release 1.1 is built on its
+# database and signed off with its own configuration and checks. The two
+# halves share only the 1.0 database, so 'make -k -j2 signoff' runs them
+# side by side and finishes both when one fails.
 ECO_SIGNOFF_OUT ?= build/signoff/harlech_pcp_eco1
 ECO_SIGNOFF_RUN ?= eco1-signoff
 
-signoff: signoff-checks
+.PHONY: signoff-1v0
+signoff: signoff-1v0 eco1-signoff
+
+signoff-1v0: signoff-checks
 	@status=0; \
 	$(SIGNOFF) run signoff/harlech_pcp.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
 	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_OUT)/report.json --run $(SIGNOFF_RUN) \
 	    --commit "$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- 2>/dev/null || echo ' with changes')" \
 	    --command "signoff run signoff/harlech_pcp.toml $(SIGNOFF_ARGS)" --out build/signoff/excerpt.rst; \
-	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 .PHONY: eco1-checks eco1-signoff ci-eco1
@@ -437,6 +441,7 @@ ECO_DIR       = build/eco1
 ECO_SRC       = $(ECO_DIR)/src
 ECO_PATCH     = eco/harlech_pcp_1v1.patch
 ECO_COPY      = rtl model tb tests doc scripts design.json
+ECO_BASE_RUN  = build/signoff/eco1_base
 ECO_ROUTE_RUN = build/signoff/eco1_route
 $(shell mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs)
 eco_copied    = $(shell find $(ECO_COPY) -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
@@ -475,7 +480,12 @@ $(ECO_DIR)/eco_edits.tcl: $(ECO_DIR)/base_netlist.txt $(ECO_DIR)/generic_old.v $
 	    --generic-new $(ECO_DIR)/generic_new.v --synth $(ECO_DIR)/synth.v \
 	    --edits $@ --report $(ECO_DIR)/reports/eco1_plan.txt
 
-eco1_inputs = $(FLOW_DIR)/final.odb $(ECO_DIR)/eco_edits.tcl \
+# The sign-off's extraction of the routed 1.0 block, on which the ECO times
+# every net that it leaves as it was
+$(ECO_BASE_RUN)/parasitics/slow_1p08V_125C.spef: $(FLOW_DIR)/final.odb
+	$(SIGNOFF) run signoff/harlech_pcp.toml -j $(SIGNOFF_CORES) --out $(ECO_BASE_RUN) --only parasitics
+
+eco1_inputs = $(FLOW_DIR)/final.odb $(ECO_DIR)/eco_edits.tcl $(ECO_BASE_RUN)/parasitics/slow_1p08V_125C.spef \
               eco/eco1.tcl eco/eco_common.tcl flow/routing.tcl $(flow_common)
 
 $(ECO_DIR)/eco1.stamp: $(eco1_inputs) FORCE
@@ -483,7 +493,7 @@ $(ECO_DIR)/eco1.stamp: $(eco1_inputs) FORCE
 
 $(ECO_DIR)/eco1_route.odb: $(ECO_DIR)/eco1.stamp
 	$(call run_logged,FLOW_DIR=$(ECO_DIR) ECO_BASE=$(FLOW_DIR)/final.odb ECO_EDITS=$(ECO_DIR)/eco_edits.tcl \
-	    ECO_BASE_CHAINS=$(FLOW_DIR)/reports/scan_chains.rpt \
+	    ECO_SPEF=$(ECO_BASE_RUN)/parasitics ECO_BASE_CHAINS=$(FLOW_DIR)/reports/scan_chains.rpt \
 	    $(OPENROAD) -no_init -no_splash -exit eco/eco1.tcl,eco1)
 
 # The sign-off's extraction of the ECO database, on which the ECO's timing

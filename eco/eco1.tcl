@@ -96,6 +96,34 @@ if {[llength $unplaced]} {
     error "eco: [llength $unplaced] new cells have no placed neighbour, e.g. [[lindex $unplaced 0] getName]"
 }
 
+# The first places follow a cell's neighbours only as far as they were
+# placed before it, so the cones are pulled together in a few passes, each
+# cell to the mean of its nets' centres. In trial eco1-6 new gates on the
+# worst path still drove 0.06 to 0.07 pF of wire.
+set relax_passes 8
+for {set pass 0} {$pass < $relax_passes} {incr pass} {
+    foreach inst $eco_new_cells {
+        set xs 0
+        set ys 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 16} {
+                continue
+            }
+            set center [eco_net_center $net $inst]
+            if {[llength $center]} {
+                incr xs [lindex $center 0]
+                incr ys [lindex $center 1]
+                incr count
+            }
+        }
+        if {$count > 0} {
+            $inst setLocation [expr {$xs / $count}] [expr {$ys / $count}]
+        }
+    }
+}
+
 # Pins with equal nets to choose from take the nearest that drives fewer
 # than choice_fanout pins from a driver stronger than the weakest size.
 # The reset tree's leaves are buf_1 cells that 1.0 loaded up to its
@@ -143,6 +171,148 @@ foreach {key names} $eco_choices {
         $iterm connect $best
         eco_touch $best
     }
+}
+
+# ---------------------------------------------------------------------------
+# Reset and scan enable of the new flops
+# ---------------------------------------------------------------------------
+
+# The new flops take their reset and scan enable from buffers of their own,
+# each placed beside the driver of the nearest copy of the net that a buf_8
+# or buf_16 drives, so that the 1.0 net gains one pin and no wire. With the
+# flops on the buf_2 leaves of the reset tree, 1.0 recovery paths from
+# rst_n ran 1.1 ns late, and with the buffers among the flops, 0.09 ns
+# late. The repair may not change those nets, but buffers the new ones.
+set group_size     7
+set feed_buffer    sg13g2_buf_4
+set feed_index     0
+
+# Groups of up to group_size flops of one unit, each the leftmost flop
+# left and its nearest neighbours
+proc flop_groups {flops} {
+    set groups {}
+    while {[llength $flops]} {
+        set first [lindex [lsort -command {apply {{a b} {
+            expr {[lindex [eco_center $a] 0] - [lindex [eco_center $b] 0]}
+        }}} $flops] 0]
+        set unit [lindex [split [$first getName] .] 0]
+        set here [eco_center $first]
+        set near {}
+        foreach flop $flops {
+            if {[lindex [split [$flop getName] .] 0] eq $unit} {
+                lappend near [list [eco_distance $here [eco_center $flop]] $flop]
+            }
+        }
+        set group {}
+        foreach pair [lrange [lsort -integer -index 0 $near] 0 [expr {$::group_size - 1}]] {
+            lappend group [lindex $pair 1]
+        }
+        set left {}
+        foreach flop $flops {
+            if {$flop ni $group} {
+                lappend left $flop
+            }
+        }
+        set flops $left
+        lappend groups $group
+    }
+    return $groups
+}
+
+# The group's pins move to the output of a new buffer beside the driver of
+# the nearest strong copy among the candidate nets
+proc feed_group {group pin candidates} {
+    set xs 0
+    set ys 0
+    foreach flop $group {
+        incr xs [lindex [eco_center $flop] 0]
+        incr ys [lindex [eco_center $flop] 1]
+    }
+    set center [list [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]]
+
+    set source ""
+    foreach net $candidates {
+        set driver [eco_driver $net]
+        if {$driver eq "NULL" || [llength [eco_loads $net]] >= $::choice_fanout ||
+            ![regexp {_(8|16)$} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set distance [eco_distance $center [eco_center [$driver getInst]]]
+        if {$source eq "" || $distance < $source_distance} {
+            set source $net
+            set source_distance $distance
+        }
+    }
+    if {$source eq ""} {
+        error "eco: no strong copy has room for $pin of [[lindex $group 0] getName]"
+    }
+
+    set index  $::feed_index
+    set buffer [eco_create_cell $::feed_buffer eco1_feed_buffer_$index]
+    set output [odb::dbNet_create $::block eco1_feed_net_$index]
+    $buffer setLocation {*}[eco_center [[eco_driver $source] getInst]]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $output
+    eco_touch $source
+    eco_touch $output
+    foreach flop $group {
+        set iterm [$flop findITerm $pin]
+        eco_touch [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    lappend ::eco_new_cells $buffer
+    puts "eco: feed buffer $index on [$source getName] for $pin of [llength $group] flops,\
+          [expr {$source_distance / $::dbu}] um from its source"
+    incr ::feed_index
+}
+
+# The nets below a net through buffers, the net itself included
+proc buffer_tree {net} {
+    set nets  {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net in $nets} {
+            continue
+        }
+        lappend nets $net
+        foreach iterm [eco_loads $net] {
+            if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# The top of the buffer tree that a net belongs to
+proc buffer_root {net} {
+    while 1 {
+        set driver [eco_driver $net]
+        if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+set flop_groups [flop_groups $eco_new_flops]
+foreach group $flop_groups {
+    set candidates {}
+    foreach name [dict get $eco_choices [[lindex $group 0] getName]/RESET_B] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend candidates $net
+        }
+    }
+    feed_group $group RESET_B $candidates
 }
 
 # ---------------------------------------------------------------------------
@@ -278,6 +448,62 @@ foreach flop $eco_new_flops {
     puts "eco: $name on [$best getName] ahead of [$next getName] in its chain"
 }
 
+# Scan enable as the reset, from the tree of the net that the chain gave
+foreach group $flop_groups {
+    set root [buffer_root [[[lindex $group 0] findITerm SCE] getNet]]
+    feed_group $group SCE [buffer_tree $root]
+}
+
+# ---------------------------------------------------------------------------
+# Loads of 1.0 nets
+# ---------------------------------------------------------------------------
+
+# New cells that read a 1.0 net do so through a buffer beside its driver,
+# so that the 1.0 net gains one pin and no wire, and the repair is free to
+# buffer and size the new side. Without it, the new loads' wire on 1.0
+# nets that the repair may not change made 1.0 paths 0.32 ns late (into
+# u_locator.in_data[20]). Clock, reset, scan enable and scan data pins are
+# left as they are: the tree and the feed buffers serve the first three,
+# and a scan input takes the place of a 1.0 one.
+set isolation_buffer sg13g2_buf_2
+set isolated 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "NULL" || ![dict exists $start_cells [[$driver getInst] getName]]} {
+        continue
+    }
+    set new_loads {}
+    foreach iterm [eco_loads $net] {
+        set inst [$iterm getInst]
+        if {[dict exists $start_cells [$inst getName]] || [string match eco1_feed_buffer_* [$inst getName]] ||
+            [[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} {
+            continue
+        }
+        lappend new_loads $iterm
+    }
+    if {![llength $new_loads]} {
+        continue
+    }
+    set buffer [eco_create_cell $isolation_buffer eco1_isolation_buffer_$isolated]
+    set output [odb::dbNet_create $block eco1_isolation_net_$isolated]
+    $buffer setLocation {*}[eco_center [$driver getInst]]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $new_loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    eco_touch $net
+    eco_touch $output
+    lappend eco_new_cells $buffer
+    incr isolated
+}
+puts "eco: $isolated 1.0 nets feed new cells through an isolation buffer"
+
 # The chain report of 1.0 with the new lengths, for the scan shift check
 set file [open $::env(ECO_BASE_CHAINS)]
 set lines [split [string trimright [read $file]] \n]
@@ -307,15 +533,23 @@ legalize_new
 set ::clock_tree_built 1
 read_constraints constraints/$design.flow.sdc
 set_wire_parasitics
-estimate_all
+set spef_dir $::env(ECO_SPEF)
+touch_new_cells
+estimate_touched
 report_corner_slacks "eco1 before repair"
 
 # The 1.0 paths keep their own slack, and the repair can only change new
-# cells. The setup margin covers the routing of the new nets, which the
-# estimate reads short by up to 0.2 ns on the 1.0 block
-repair_new 0.20 0.05
-legalize_new
-report_corner_slacks "eco1 after repair"
+# cells. The setup margin covers the routing of the new nets: in trial
+# eco1-4 the sign-off's extraction read 0.38 ns worse than this estimate.
+# A second round starts from legal places: in trial eco1-6 legalization
+# after one round cost the worst path 0.16 ns
+foreach round {1 2} {
+    repair_new 0.40 0.05 0
+    legalize_new
+    touch_new_cells
+    estimate_touched
+    report_corner_slacks "eco1 after repair round $round"
+}
 
 # ---------------------------------------------------------------------------
 # Routing of the touched nets

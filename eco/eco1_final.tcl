@@ -42,8 +42,37 @@ foreach corner {slow fast} {
     read_spef -corner $corner [signoff_spef $corner]
 }
 set slacks [report_corner_slacks "eco1 on the sign-off's extraction"]
+set paths_report $flow_dir/reports/eco1_final.paths.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 > $paths_report
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 >> $paths_report
 
-set worst_setup [lindex [dict get $slacks slow] 0]
+# The setup repair answers for the ECO's own endpoints: the new flops, and
+# the 1.0 flops that a new cell now drives. The 1.0 paths read as in
+# release 1.0 (-0.066 ns on this extraction with the flow's constraints,
+# +0.233 ns in the sign-off) and no repair of new cells changes them.
+set eco_endpoints {}
+foreach inst [$block getInsts] {
+    if {![string match *dfrbp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set new [expr {![dict exists $start_cells [$inst getName]]}]
+    set driver [eco_driver [[$inst findITerm D] getNet]]
+    if {$new || ($driver ne "NULL" && ![dict exists $start_cells [[$driver getInst] getName]])} {
+        lappend eco_endpoints [$inst getName]/D
+    }
+    if {$new} {
+        lappend eco_endpoints [$inst getName]/RESET_B [$inst getName]/SCE
+    }
+}
+set worst_setup 1e9
+foreach pin $eco_endpoints {
+    set slack [get_property [get_pins $pin] slack_max]
+    if {$slack < $worst_setup} {
+        set worst_setup $slack
+        set worst_endpoint $pin
+    }
+}
+puts [format "eco1: %d ECO endpoints, worst setup slack %.3f ns at %s" [llength $eco_endpoints] $worst_setup $worst_endpoint]
 set worst_hold  [expr {min([lindex [dict get $slacks slow] 2], [lindex [dict get $slacks fast] 2])}]
 set repaired 0
 if {$worst_setup < 0 || $worst_hold < 0} {
@@ -54,16 +83,11 @@ if {$worst_setup < 0 || $worst_hold < 0} {
     }
     set guards [guard_supply_stripes]
     global_route -start_incremental
-    # The repair estimates the nets that it changes from placement; without
-    # this it builds them from the 1.0 global routes and stops on RSZ-0074
     set_wire_parasitics
-    estimate_all
-    foreach corner {slow fast} {
-        read_spef -corner $corner [signoff_spef $corner]
-    }
-    repair_new 0.05 0.05
+    set before [new_cell_states]
+    repair_new 0.05 0.05 1
     legalize_new
-    touch_new_cells
+    touch_changed_cells $before
     lassign [route_touched eco1_final] markers antenna_nets cleared
     if {$markers > 0 || $antenna_nets > 0} {
         save_checkpoint eco1_final_failed
@@ -90,8 +114,8 @@ foreach name $added {
 }
 
 set file [open $report w]
-puts $file [format "eco1: sign-off extraction setup WNS %.3f ns slow, hold WNS %.3f ns, second repair %s" \
-    $worst_setup $worst_hold [expr {$repaired ? "done" : "not needed"}]]
+puts $file [format "eco1: sign-off extraction setup WNS %.3f ns slow at the ECO's endpoints (%.3f ns overall), hold WNS %.3f ns, second repair %s" \
+    $worst_setup [lindex [dict get $slacks slow] 0] $worst_hold [expr {$repaired ? "done" : "not needed"}]]
 puts $file "eco1: cells added [llength $added] ([llength $new_flops] flops), removed [llength $removed],\
     resized [llength $resized], moved [llength $moved]"
 close $file

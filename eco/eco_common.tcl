@@ -242,13 +242,32 @@ proc legalize_new {} {
     }
     check_placement -verbose
 }
-# Before routing, every net takes the placement estimate. OpenSTA's
-# read_spef replaces the parasitics of every net, so a sign-off SPEF of the
-# 1.0 block read after the estimate left the new nets with no wire at all:
-# in trials eco1-1 to eco1-3 the repair read +0.07 to +0.10 ns where the
-# sign-off's extraction of the routed result read -2.1 to -3.4 ns.
-proc estimate_all {} {
+# Before routing, the nets that the ECO left as they were keep the
+# sign-off's extraction of the 1.0 block, and every touched net takes the
+# placement estimate. OpenSTA's read_spef drops the parasitics of every
+# net, so the estimates are made after it, net by net; the estimator is
+# set up by one estimate of the whole block first, without which it
+# crashed. In trials eco1-1 to eco1-3 the new nets were timed with no wire
+# at all (+0.07 to +0.10 ns, where the sign-off then read -2.1 to -3.4 ns),
+# and in eco1-4 to eco1-5 every net was estimated, which reads 1.0 paths
+# 0.2 ns worse than the sign-off's extraction, so the repair worked on 1.0
+# paths that it may not change.
+proc estimate_touched {} {
     estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner [signoff_spef $corner]
+    }
+    est::set_parasitics_src placement
+    set count 0
+    foreach name [dict keys $::eco_touched] {
+        set net [sta::find_net $name]
+        if {$net ne "" && $net ne "NULL"} {
+            est::estimate_parasitic_net $net
+            incr count
+        }
+    }
+    sta::delays_invalid
+    puts "eco: $count touched nets estimated, the others on the sign-off's extraction of 1.0"
 }
 
 # The sign-off names its extraction of each corner after the cell corner
@@ -260,29 +279,125 @@ proc signoff_spef {corner} {
     return $spef
 }
 
-# Only new cells may change: every 1.0 cell is untouchable for the repair
-proc repair_new {setup_margin hold_margin} {
+# Only new cells may change: every 1.0 cell is untouchable for the repair,
+# and so is every net that loads a 1.0 cell or a port. In trial eco1-4 the
+# rebuffering of a scan-enable net that new flops had joined tried to move
+# a 1.0 flop's SCE pin and stopped the repair with ODB-0370.
+proc repair_new {setup_margin hold_margin sizing_only} {
+    set held {}
     foreach inst [$::block getInsts] {
         if {[dict exists $::start_cells [$inst getName]]} {
             $inst setDoNotTouch 1
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$iterm isInputSignal] && ![$net isDoNotTouch]} {
+                    $net setDoNotTouch 1
+                    lappend held $net
+                }
+            }
         }
     }
+    foreach bterm [$::block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    puts "eco: [llength $held] nets on 1.0 inputs or ports held for the repair"
+
     # repair_design is not run: it stops with RSZ-3006 on the first net that
-    # it would buffer into a 1.0 cell, after it has replaced the sign-off's
-    # parasitics of every net with estimates. The new cones keep the
-    # synthesis's buffers instead.
-    foreach command [list \
-            [list repair_timing -setup -setup_margin $setup_margin] \
-            [list repair_timing -hold -hold_margin $hold_margin]] {
+    # it would buffer into a 1.0 cell. The new cones keep the synthesis's
+    # buffers instead. On a routed database repair_timing builds buffer
+    # trees from the global routes, which the ECO left stale for the touched
+    # nets (RSZ-0074), so a repair after routing only resizes new cells.
+    # Buffer removal, pin swaps and cloning connect pins to nets other than
+    # the one being repaired, and reach the held nets: ODB-0373 in trial
+    # eco1-5 (buffer removal) and eco1-7 (a pin swap onto a new net that
+    # also drives a 1.0 flop). Rebuffering and load splits skip held nets.
+    set setup [list repair_timing -setup -setup_margin $setup_margin \
+                   -skip_buffer_removal -skip_pin_swap -skip_gate_cloning]
+    if {$sizing_only} {
+        lappend setup -skip_buffering
+    }
+    foreach command [list $setup [list repair_timing -hold -hold_margin $hold_margin]] {
         if {[catch $command message]} {
             puts "eco: [lindex $command 0] stopped: $message"
         }
     }
+
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    check_connections
     foreach inst [$::block getInsts] {
         if {[dict exists $::start_cells [$inst getName]]} {
             $inst setDoNotTouch 0
         }
     }
+}
+
+# A repair that stops half-way can leave a net without its driver or a
+# pin without its net
+proc check_connections {} {
+    set faults 0
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set drivers [llength [$net getBTerms]]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                incr drivers
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > 0 && $drivers == 0} {
+            puts "eco: net [$net getName] has loads and no driver"
+            incr faults
+        }
+    }
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::start_cells [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+                puts "eco: pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+                incr faults
+            }
+        }
+    }
+    if {$faults > 0} {
+        error "eco: the repair left $faults broken connections"
+    }
+}
+
+# Masters and places of the new cells, to find what a later repair changed
+proc new_cell_states {} {
+    set states {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::start_cells [$inst getName]]} {
+            dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        }
+    }
+    return $states
+}
+
+proc touch_changed_cells {before} {
+    set changed 0
+    dict for {name state} [new_cell_states] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+            continue
+        }
+        foreach iterm [[$::block findInst $name] getITerms] {
+            eco_touch [$iterm getNet]
+        }
+        incr changed
+    }
+    puts "eco: $changed new cells added, resized or moved by the repair"
 }
 
 # The pins of every cell that is not a 1.0 cell are touched

@@ -57,6 +57,10 @@ eco1-1   886          504    1,974    0           3, fixed -3.356 ns
 eco1-2   1,858        504    2,959    0           6, fixed -2.149 ns
 eco1-3   1,138        504    2,249    0           7, fixed -3.016 ns
 eco1-4   1,238        504    2,349    0           9, fixed -0.753 ns
+eco1-5   --           504    --       --          --       stopped
+eco1-6   1,640        504    2,759    0           7, fixed -0.377 ns
+eco1-7   --           504    --       --          --       stopped
+eco1-8   1,595        504    2,729    0           2, fixed +0.166 ns
 =======  ===========  =====  =======  ==========  =======  ===============
 
 In every trial no 1.0 cell moved or changed size, the detailed router kept
@@ -114,6 +118,81 @@ by 0.38 ns, against 2 to 3 ns in the trials before. The second round's
 routes, even with placement estimates set before the SPEF was read, and
 then began to route 1,677 nets; it was stopped to land this record, so
 eco1-4 has no final database.
+
+eco1-5 held every net that loads a 1.0 cell or a port as dont_touch for
+the repair, so that it could not move 1.0 pins, and left buffer removal
+and cloning out. Buffer removal then stopped it at once:
+
+.. code-block:: text
+
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net eco1_net_78
+
+With pin swaps left out too, the repair ran, but stopped at -1.120 ns on
+a recovery path from ``rst_n`` into a new flop: the reset choice had put
+new flops on the buf_2 leaves of the reset tree (``place19495`` to
+``place19493``, each at a fanout of eight and a slew of 0.73 ns), and the
+1.0 flops on those leaves read -1.111 ns with them. The new flops now take
+reset and scan enable from buffers of their own (``eco1_feed_buffer_*``,
+one per group of up to seven flops of a unit), each placed beside the
+driver of the nearest copy of the net that a buf_8 or buf_16 drives, so
+that the 1.0 net gains one pin and no wire. With the feed buffers among
+the flops instead, 1.0 reset paths still read -0.09 ns. Every other 1.0
+net that new cells read now reaches them through an isolation buffer
+beside its driver (432 of them in eco1-6), so that the repair is free on the new
+side.
+
+The same trial showed the second fault of the parasitics: with every net
+estimated, the 1.0 block alone reads -0.150 ns at ``u_locator.in_data[20]``,
+where the sign-off's extraction reads -0.066 ns with the flow's
+constraints, so the repair spent its effort on 1.0 paths that it may not
+change. From eco1-6 on, the stage reads the sign-off's extraction of the
+1.0 block (``--only parasitics`` on the 1.0 database, its own ``--out``)
+and then estimates every touched net one by one
+(``est::estimate_parasitic_net``). The new paths then read -2.014 ns
+before the repair.
+
+eco1-6 routed with 0 markers, 1,640 cells added (1,129 of the cones, 16
+feed buffers, 432 isolation buffers, 54 repair buffers and 9 diodes), 504
+removed and none of 1.0 resized or moved. Its repair had stopped at
+-0.091 ns and legalization took it to -0.251 ns, and the sign-off's
+extraction read -0.377 ns (TNS -16.454 ns), so the estimate and the
+extraction now differ by 0.13 ns. The worst path ran from
+``u_subtractor.sum_q[1]`` through 30 new gates to
+``u_subtractor.store[0][26]``, with new gates driving 0.06 to 0.07 pF of
+wire. Its second round stopped on RSZ-0089, since the stage had not set
+the wire resistance.
+
+eco1-7 places the new cells in eight more passes, each cell at the mean of
+its nets' centres, which took the new paths to -0.763 ns before the repair.
+Its pin swaps stopped on ODB-0373 again, on a new net that drives a 1.0
+flop and new gates alike, and the connection check of the stage found the
+pin that the stopped move had left open. eco1-8 leaves pin swaps out,
+repairs in two rounds with legalization between them, and, in the second
+round on the sign-off's extraction, only resizes new cells and routes the
+nets of the cells that changed.
+
+eco1-8 reached -0.040 ns before routing in its first round, on a 1.0
+path, with the new paths above it, and its second round changed nothing.
+Routed with 0 markers (2 antenna nets repaired), 1,595 cells added (1,129
+of the cones, 16 feed buffers, 433 isolation buffers, 15 repair buffers
+and 2 diodes), 504 removed and no 1.0 cell resized or moved, it reads on
+the sign-off's extraction:
+
+.. code-block:: text
+
+   timing: eco1 on the sign-off's extraction slow setup WNS -0.048 ns, TNS -0.282 ns, hold WNS 0.074 ns
+   timing: eco1 on the sign-off's extraction fast setup WNS 1.253 ns, TNS 0.000 ns, hold WNS 0.053 ns
+   eco1: 227 ECO endpoints, worst setup slack 0.166 ns at u_subtractor.m_axis_tdata\[21\]$_DFFE_PN0P_/D
+
+The overall figure is that of 1.0 paths into ``u_locator.in_data``, which
+read -0.066 ns on the 1.0 block with the same constraints and extraction
+and +0.233 ns in the sign-off. Before routing, the estimate put every
+new path above -0.040 ns, and the extraction reads them at +0.166 ns or
+better, so the mixed parasitics now err on the safe side. The
+second round of ``eco/eco1_final.tcl`` is now judged on the ECO's
+endpoints alone (new flops, and 1.0 flops that a new cell drives), so
+that it is not run for 1.0 paths that no repair of new cells can
+change.
 
 3 State
 =======

@@ -127,3 +127,36 @@ reason = "the status events are held in the compute domain and taken by the fabr
 [[rebuilt]]
 committed = "signoff/harlech_pcp_eco1.frozen.toml"
 built     = "build/eco1/reports/frozen.toml"
+
+# ---------------------------------------------------------------------------
+# Goals of the ECO
+# ---------------------------------------------------------------------------
+
+# Bounds from the plan of the stage (build/eco1/reports/eco1_plan.txt): 1,129
+# cells copied, 504 dead cells, 505 database nets read by the new cones.
+# Added: the cones, 16 feed buffers (reset and scan enable of 8 groups of up
+# to 7 new flops), at most one isolation buffer for each of the 505 nets,
+# at most 20% of the cones in repair buffers, and 30 antenna diodes.
+[[goal]]
+figure = "cells_added"
+max    = 1906
+
+[[goal]]
+figure = "cells_removed"        # the dead cells of the old cones
+max    = 504
+
+[[goal]]
+figure = "cells_resized"        # 1.0 cells are dont_touch in every repair
+max    = 0
+
+[[goal]]
+figure = "cells_moved"          # 1.0 cells are locked in every legalization
+max    = 0
+
+# Rerouted: the 2,357 nets of the cones, 16 feed and 505 isolation nets,
+# the 101 endpoints whose input moved, 10% for the repair's buffers (3,277
+# touched nets), and a fifth more for neighbours that the detailed router
+# rips up to fit the new wires. The first bound, 3,280, left those out.
+[[goal]]
+figure = "nets_rerouted"
+max    = 3930
