@@ -398,10 +398,11 @@ foreach flop $eco_new_flops {
     set here [eco_center $flop]
     set best ""
     foreach {leaf sinks} $leaves {
-        if {$sinks >= $clock_fanout} {
+        set net [eco_find_net $leaf]
+        # Every load counts toward the fanout limit, buffers of the tree too
+        if {[llength [eco_loads $net]] >= $clock_fanout} {
             continue
         }
-        set net [eco_find_net $leaf]
         set distance [eco_distance $here [eco_center [[eco_driver $net] getInst]]]
         if {$best eq "" || $distance < $best_distance} {
             set best $net
@@ -458,15 +459,73 @@ foreach group $flop_groups {
 # Loads of 1.0 nets
 # ---------------------------------------------------------------------------
 
-# New cells that read a 1.0 net do so through a buffer beside its driver,
-# so that the 1.0 net gains one pin and no wire, and the repair is free to
-# buffer and size the new side. Without it, the new loads' wire on 1.0
-# nets that the repair may not change made 1.0 paths 0.32 ns late (into
-# u_locator.in_data[20]). Clock, reset, scan enable and scan data pins are
-# left as they are: the tree and the feed buffers serve the first three,
-# and a scan input takes the place of a 1.0 one.
+# New cells that read a 1.0 net do so through isolation buffers of up to
+# eight loads each, so that the repair is free to buffer and size the new
+# side. Each buffer sits beside the driver of the nearest net of the same
+# buffer tree that has room for one more pin, so that the 1.0 net gains no
+# wire and keeps the fanout limit of eight. Without the buffers, the new
+# loads' wire on 1.0 nets that the repair may not change made 1.0 paths
+# 0.32 ns late (into u_locator.in_data[20]); with one buffer on the net
+# itself, eight 1.0 nets drove nine pins and one buffer drove sixteen.
+# Clock, reset, scan enable and scan data pins are left as they are: the
+# tree and the feed buffers serve the first three, and a scan input takes
+# the place of a 1.0 one.
+proc group_center {group} {
+    set xs 0
+    set ys 0
+    foreach pair $group {
+        lassign [eco_center [[lindex $pair 1] getInst]] x y
+        incr xs $x
+        incr ys $y
+    }
+    return [list [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]]
+}
+
+proc nearest_with_room {nets center} {
+    set best ""
+    foreach net $nets {
+        if {[llength [eco_loads $net]] >= $::choice_fanout} {
+            continue
+        }
+        set distance [eco_distance $center [eco_center [[eco_driver $net] getInst]]]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# The 1.0 load pin of the nets with the most setup slack, timed on
+# placement estimates of the edited block
+proc roomiest_load {nets} {
+    if {![info exists ::roomiest_timed]} {
+        set ::clock_tree_built 1
+        read_constraints constraints/$::design.flow.sdc
+        set_wire_parasitics
+        estimate_parasitics -placement
+        set ::roomiest_timed 1
+    }
+    set best ""
+    foreach net $nets {
+        foreach iterm [eco_loads $net] {
+            set inst [$iterm getInst]
+            if {![dict exists $::start_cells [$inst getName]]} {
+                continue
+            }
+            set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+            if {$best eq "" || $slack > $best_slack} {
+                set best [list $net $iterm]
+                set best_slack $slack
+            }
+        }
+    }
+    return $best
+}
+
 set isolation_buffer sg13g2_buf_2
 set isolated 0
+set isolated_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
         continue
@@ -482,27 +541,62 @@ foreach net [$block getNets] {
             [[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} {
             continue
         }
-        lappend new_loads $iterm
+        lappend new_loads [list [lindex [eco_center $inst] 0] $iterm]
     }
     if {![llength $new_loads]} {
         continue
     }
-    set buffer [eco_create_cell $isolation_buffer eco1_isolation_buffer_$isolated]
-    set output [odb::dbNet_create $block eco1_isolation_net_$isolated]
-    $buffer setLocation {*}[eco_center [$driver getInst]]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    foreach iterm $new_loads {
-        $iterm disconnect
-        $iterm connect $output
+    foreach pair $new_loads {
+        [lindex $pair 1] disconnect
     }
     eco_touch $net
-    eco_touch $output
-    lappend eco_new_cells $buffer
-    incr isolated
+
+    # Sources: the 1.0 nets of the net's buffer tree
+    set sources {}
+    foreach candidate [buffer_tree [buffer_root $net]] {
+        set candidate_driver [eco_driver $candidate]
+        if {$candidate_driver ne "NULL" && [dict exists $start_cells [[$candidate_driver getInst] getName]]} {
+            lappend sources $candidate
+        }
+    }
+
+    set new_loads [lsort -integer -index 0 $new_loads]
+    while {[llength $new_loads]} {
+        set group [lrange $new_loads 0 [expr {$choice_fanout - 1}]]
+        set source [nearest_with_room $sources [group_center $group]]
+        set moved ""
+        if {$source eq ""} {
+            # A full tree: its 1.0 load with the most setup slack moves
+            # behind the buffer to make room, with one new load fewer
+            if {[llength $group] >= $choice_fanout} {
+                set group [lrange $group 0 end-1]
+            }
+            lassign [roomiest_load $sources] source moved
+            $moved disconnect
+            puts "eco: the tree of [$net getName] is full, [[$moved getInst] getName] moves behind an isolation buffer"
+        }
+        set new_loads [lrange $new_loads [llength $group] end]
+
+        set buffer [eco_create_cell $isolation_buffer eco1_isolation_buffer_$isolated]
+        set output [odb::dbNet_create $block eco1_isolation_net_$isolated]
+        $buffer setLocation {*}[eco_center [[eco_driver $source] getInst]]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm X] connect $output
+        foreach pair $group {
+            [lindex $pair 1] connect $output
+        }
+        if {$moved ne ""} {
+            $moved connect $output
+        }
+        eco_touch $source
+        eco_touch $output
+        lappend eco_new_cells $buffer
+        incr isolated
+    }
+    incr isolated_nets
 }
-puts "eco: $isolated 1.0 nets feed new cells through an isolation buffer"
+puts "eco: $isolated_nets 1.0 nets feed new cells through $isolated isolation buffers"
 
 # The chain report of 1.0 with the new lengths, for the scan shift check
 set file [open $::env(ECO_BASE_CHAINS)]

@@ -135,11 +135,12 @@ built     = "build/eco1/reports/frozen.toml"
 # Bounds from the plan of the stage (build/eco1/reports/eco1_plan.txt): 1,129
 # cells copied, 504 dead cells, 505 database nets read by the new cones.
 # Added: the cones, 16 feed buffers (reset and scan enable of 8 groups of up
-# to 7 new flops), at most one isolation buffer for each of the 505 nets,
-# at most 20% of the cones in repair buffers, and 30 antenna diodes.
+# to 7 new flops), isolation buffers for up to eight new loads each on the
+# 505 nets (550 allowed), at most 20% of the cones in repair buffers, and
+# 30 antenna diodes.
 [[goal]]
 figure = "cells_added"
-max    = 1906
+max    = 1951
 
 [[goal]]
 figure = "cells_removed"        # the dead cells of the old cones
