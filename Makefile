@@ -517,6 +517,12 @@ eco1-src: $(ECO_DIR)/files.f
 
 eco1: $(ECO_DIR)/final.odb
 	$(MAKE) eco1-views
+	$(MAKE) $(ECO_DIR)/reports/eco1_cells.png
+
+# The layout picture with the ECO's added cells marked
+$(ECO_DIR)/reports/eco1_cells.png: $(ECO_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DIR)/reports/eco1.txt eco/eco_image.py
+	$(KLAYOUT) -zz -r eco/eco_image.py -rd input_file=$(ECO_DIR)/final.gds -rd def_file=$(ECO_DIR)/final.def \
+	    -rd cells_file=$(ECO_DIR)/reports/eco1.txt -rd image_file=$@
 
 # GDS, views, supply sources and timing reports of the ECO database, by the
 # 1.0 rules
