@@ -446,6 +446,11 @@ ECO_ROUTE_RUN = build/signoff/eco1_route
 $(shell mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs)
 eco_copied    = $(shell find $(ECO_COPY) -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
+# The views of the ECO database are made by a second make with FLOW_DIR set
+# to the ECO's folder, where these rules would take the ECO database for
+# the 1.0 one and build the ECO again on it
+ifndef ECO_VIEWS
+
 $(ECO_DIR)/src.stamp: $(ECO_PATCH) $(eco_copied) FORCE
 	$(call stamp,$(ECO_PATCH) $(eco_copied))
 
@@ -511,6 +516,8 @@ $(ECO_DIR)/eco1_final.stamp: $(eco1_final_inputs) FORCE
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco1_final.stamp
 	$(call run_logged,FLOW_DIR=$(ECO_DIR) ECO_BASE_DUMP=$(ECO_DIR)/base_netlist.txt ECO_SPEF=$(ECO_ROUTE_RUN)/parasitics \
 	    $(OPENROAD) -no_init -no_splash -exit eco/eco1_final.tcl,eco1_final)
+
+endif
 
 .PHONY: eco1 eco1-src eco1-views
 eco1-src: $(ECO_DIR)/files.f
