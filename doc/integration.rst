@@ -459,6 +459,9 @@ record word 0, 31:21       saturation count of the pulse, held at 2,047
                            (1.0: zero); a count above 0 comes with bit 19
 ``ID`` (0x000)             0x5043_5002 (1.0: 0x5043_5001)
 ports, pins, outline       unchanged
+scan chains 2 to 5         863, 883, 874 and 870 flops (1.0: 862 each); the
+                           42 new flops join chains of their own clock, and
+                           chains 0, 1, 6 and 7 keep their lengths
 clocks, resets, budgets    unchanged
 pulse and block cycles     unchanged (14,652 and 2,543 in the workload run)
 =========================  ==================================================
@@ -478,6 +481,20 @@ along the nets that were routed again. The outline, the pins, the macros,
 the supply grid and every 1.0 cell that was kept are where 1.0 had them.
 The chip takes the whole 1.1 GDS and views in place of 1.0's: a metal-only
 patch of 1.0 cannot reproduce 1.1.
+
+The ECO of release 1.1 (run eco1-9) added the cells given below, removed
+the 504 dead cells of the old logic, and left every kept 1.0 cell in its
+place and size. The sign-off counted 3,348 nets routed again.
+
+======================  =======  ============================================
+Added cells             Count    Purpose
+======================  =======  ============================================
+new logic               1,129    the changed cones, 42 flops among them
+feed buffers            16       reset and scan enable of the new flops
+isolation buffers       456      new loads of 448 1.0 nets
+repair buffers          14       setup of the new paths
+antenna diodes          5        rerouted nets
+======================  =======  ============================================
 
 8.3 Views
 ---------

@@ -61,6 +61,7 @@ eco1-5   --           504    --       --          --       stopped
 eco1-6   1,640        504    2,759    0           7, fixed -0.377 ns
 eco1-7   --           504    --       --          --       stopped
 eco1-8   1,595        504    2,729    0           2, fixed +0.166 ns
+eco1-9   1,620        504    2,753    0           4, fixed +0.110 ns
 =======  ===========  =====  =======  ==========  =======  ===============
 
 In every trial no 1.0 cell moved or changed size, the detailed router kept
@@ -194,24 +195,33 @@ endpoints alone (new flops, and 1.0 flops that a new cell drives), so
 that it is not run for 1.0 paths that no repair of new cells can
 change.
 
+The sign-off's check of the electrical limits then showed eight 1.0 nets
+driving nine pins (one more than the limit of eight: each had gained an
+isolation buffer), seven isolation buffers driving 9 to 16 pins, and a
+clock buffer driving 11, since the leaf choice had counted only the clock
+pins of a net and not its tree buffers. eco1-9 gives each isolation buffer
+up to eight new loads and puts it on the nearest net of the same buffer
+tree that has room for one more pin, moves the 1.0 load with the most
+setup slack behind the buffer where a whole tree is full (one tree, three
+1.0 loads), and counts every load of a clock leaf. The edited netlist then
+has no net over eight. eco1-9 is the run of the release clone (record
+"Release 1.1"): 1,620 cells added (1,087 gates and 42 flops of the cones,
+16 feed buffers, 456 isolation buffers, 14 repair buffers and 5 diodes),
+504 removed, none of 1.0 resized or moved, 2,753 nets touched, 0 markers,
+and on the sign-off's extraction with the flow's constraints:
+
+.. code-block:: text
+
+   timing: eco1 on the sign-off's extraction slow setup WNS -0.083 ns, TNS -0.676 ns, hold WNS 0.076 ns
+   eco1: 227 ECO endpoints, worst setup slack 0.110 ns at u_subtractor.m_axis_tdata\[21\]$_DFFE_PN0P_/D
+
 3 State
 =======
 
-No ECO database has been timed clean on the sign-off's extraction (the
-best, eco1-4, misses setup by 0.753 ns at the slow corner), so
-the ECO configuration has not been run whole, its ``[frozen]`` table
-holds no exception yet (the stage writes it from the final database) and
-its goals are not set. What remains, in order: a setup repair of new
-cells that does not stop on 1.0 cells (``repair_timing`` with
-``-skip_pin_swap``, ``-skip_gate_cloning`` and ``-skip_buffer_removal``,
-which it offers), a second round that repairs on the sign-off's
-extraction without RSZ-0074, the ECO configuration whole with the
-``[frozen]`` table, the goals from the figures of this record, the 1.1
-views (``make eco1-views``) and the release run.
-
-Release 1.0 is not affected: the same clean clone of commit b8f90b0
-rebuilt the 1.0 database exactly and ran ``make signoff`` on it again
-(run signoff-5, section 4).
+The ECO stage now meets setup at every endpoint that it made or changed
+on the sign-off's own extraction, with every 1.0 cell in place and only
+the touched nets routed again. The sign-off of the ECO database is
+recorded in "Release 1.1".
 
 4 Release 1.0 rebuilt
 =====================

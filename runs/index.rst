@@ -12,7 +12,7 @@ otherwise. WNS and TNS are setup figures in the ``func`` mode, and hold is
 the worst hold slack. Each run has a short record in this folder, named in
 the last column by its title: Run record: trial netlist; Run record: clock
 tree and routing; Route closure and first sign-off runs; Review changes
-and closure at the fixed outline; Sign-off run NAME; Release 1.0; Run record: functional ECO of 1.1. A run
+and closure at the fixed outline; Sign-off run NAME; Release 1.0; Run record: functional ECO of 1.1; Release 1.1. A run
 whose commit reads "not kept" ran on an intermediate state of the files
 that is not in the project's history, and its record names the change.
 
@@ -289,3 +289,73 @@ that is not in the project's history, and its record names the change.
      - 0 markers, 9 antenna nets fixed
      - 1,238 cells added, 504 removed
      - Run record: functional ECO of 1.1
+   * - eco1-5
+     - not kept
+     - ECO on route-10, stopped at the repair
+     - -1.120 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Run record: functional ECO of 1.1
+   * - eco1-6
+     - not kept
+     - ECO on route-10, routed; second round stopped
+     - -0.377
+     - -16.454
+     - +0.072 slow, +0.052 fast
+     - 0
+     - 0 markers, 7 antenna nets fixed
+     - 1,640 cells added, 504 removed
+     - Run record: functional ECO of 1.1
+   * - eco1-7
+     - not kept
+     - ECO on route-10, stopped at the repair
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Run record: functional ECO of 1.1
+   * - eco1-8
+     - 85c3c84
+     - ECO on route-10, final
+     - +0.166 (ECO endpoints)
+     - 0.000 (ECO endpoints)
+     - +0.074 slow, +0.053 fast
+     - 0
+     - 0 markers, 2 antenna nets fixed
+     - 1,595 cells added, 504 removed
+     - Run record: functional ECO of 1.1
+   * - eco1-9
+     - 595b22c
+     - ECO on route-10, final (release clone)
+     - +0.110 (ECO endpoints)
+     - 0.000 (ECO endpoints)
+     - +0.076 slow, +0.054 fast
+     - 0
+     - 0 markers, 4 antenna nets fixed
+     - 1,620 cells added, 504 removed
+     - Run record: functional ECO of 1.1
+   * - signoff-6
+     - 595b22c
+     - whole 1.0 sign-off in the release-1.1 clone, SIGNOFF PASS
+     - +0.233
+     - 0.000
+     - +0.059 fast, +0.084 slow
+     - 0
+     - 0
+     - 66,500 placed cells
+     - Release 1.1
+   * - eco1-signoff-1
+     - 29ae550
+     - whole ECO sign-off of eco1-9, SIGNOFF PASS
+     - +0.225
+     - 0.000
+     - +0.060 fast, +0.087 slow
+     - 0
+     - 0
+     - 67,616 placed cells
+     - Release 1.1
