@@ -340,7 +340,7 @@ that is not in the project's history, and its record names the change.
      - 1,620 cells added, 504 removed
      - Run record: functional ECO of 1.1
    * - signoff-6
-     - 595b22c
+     - 85c3c84, moved to 595b22c during the run
      - whole 1.0 sign-off in the release-1.1 clone, SIGNOFF PASS
      - +0.233
      - 0.000
@@ -352,6 +352,16 @@ that is not in the project's history, and its record names the change.
    * - eco1-signoff-1
      - 29ae550
      - whole ECO sign-off of eco1-9, SIGNOFF PASS
+     - +0.225
+     - 0.000
+     - +0.060 fast, +0.087 slow
+     - 0
+     - 0
+     - 67,616 placed cells
+     - Release 1.1
+   * - release-1.1
+     - d0b2dba
+     - ``--release`` of the ECO configuration on eco1-9, SIGNOFF PASS
      - +0.225
      - 0.000
      - +0.060 fast, +0.087 slow

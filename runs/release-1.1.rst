@@ -8,29 +8,35 @@ Release 1.1
 
 Release 1.1 of ``harlech_pcp`` is the ECO database of run eco1-9: the
 routed database of release 1.0 with the saturation count of record word 0
-and the new ``ID`` copied in (Harlech-PCP integration, section 8). A
-clean clone of commit efd155c with an empty ``build`` folder ran ``make
-final``, which rebuilt the 1.0 database exactly (its DEF and layout
-picture are the same byte for byte as those of the release-1.0 build).
-The clone was then moved to commit 595b22c, whose changes touch only the
-ECO stage, its configuration and records, so no 1.0 stage ran again, and
-``make signoff-1v0`` ran the project's own checks and the whole 1.0
-sign-off (run signoff-6): SIGNOFF PASS, 31 checks passed, with the
-figures of release-1.0. ``make eco1-signoff`` then built the ECO (run
-eco1-9), its views and picture, ran the own checks on the 1.1 copy and
-the ECO database, and the whole ECO sign-off with ``--record`` (run
-eco1-signoff-1): SIGNOFF PASS, 31 checks passed, ``frozen`` and ``goals`` among them. Before the views, the clone was moved to commit 29ae550, which keeps
-the ECO's build rules out of the second make that writes the ECO's views:
-in that make they had taken the ECO database for the 1.0 one and started
-the ECO stage on its own result, which stopped at once (``eco1_cell_0 is
-in the database already``) and had rewritten the stamp of the ECO stage.
-The stamp was written again by the first make, with the content of the
-inputs that built eco1-9, and given the time of eco1-9's database, so
-the ECO stage did not run again; the eco1-9 database, its DEF and its
-extraction are those that the stage wrote at commit 595b22c. The clone was moved to
-the commit that adds the recorded figures and this record, for ``signoff
-run signoff/harlech_pcp_eco1.toml --release`` (run release-1.1, section
-5).
+and the new ``ID`` copied in (Harlech-PCP integration, section 8). A clean
+clone of commit efd155c with an empty ``build`` folder ran ``make final``,
+which rebuilt the 1.0 database exactly (its DEF and layout picture are the
+same byte for byte as those of the release-1.0 build). The clone was then
+moved to commit 85c3c84, whose changes touch only the ECO stage, its
+configuration and records, so no 1.0 stage ran again, and ``make
+signoff-1v0`` ran the project's own checks and the whole 1.0 sign-off (run
+signoff-6): SIGNOFF PASS, 31 checks passed, with the figures of
+release-1.0. While it ran, the clone was moved on to commit 595b22c, which
+changes the ECO stage alone (its excerpt names that commit), and ``make
+eco1-signoff`` built the ECO (run eco1-9).
+
+The views of the ECO database are written by a second make with the ECO's
+folder as its flow folder. In that make the ECO's own rules took the ECO
+database for the 1.0 one and started the ECO stage on its own result,
+which stopped at once (``eco1_cell_0 is in the database already``) after
+rewriting the stamp of the ECO stage. Commit 29ae550 keeps those rules out
+of the second make. The clone was moved to it, the stamp was written again
+by the first make (``make build/eco1/eco1.stamp``, with the content of the
+inputs that built eco1-9) and its time was set by hand to that of eco1-9's
+database (``touch -r``), so the ECO stage did not run again: the eco1-9
+database, its DEF and its extraction are those that the stage wrote at
+commit 595b22c. ``make eco1-signoff`` then wrote the ECO's views and
+picture, ran the own checks on the 1.1 copy and the ECO database, and the
+whole ECO sign-off with ``--record`` (run eco1-signoff-1): SIGNOFF PASS,
+31 checks passed, ``frozen`` and ``goals`` among them. The clone was then
+moved to commit d0b2dba, which adds the recorded figures and this record,
+and ``signoff run signoff/harlech_pcp_eco1.toml --release`` gave SIGNOFF
+PASS with 32 checks passed (run release-1.1, section 6).
 
 1 The ECO
 =========
@@ -69,17 +75,18 @@ cells moved         0        0
 nets rerouted       3,930    3,348
 ==================  =======  ==========================================
 
-The stage counts 1,620 added cells, the sign-off 1,615 (the stage counts
-the 5 antenna diodes too). They are 1,087 gates and 42 flops of the new cones, 16
-feed buffers (reset and scan enable of the new flops), 456 isolation
-buffers (new loads of 448 1.0 nets), 14 repair buffers and 5 antenna
-diodes. Nets are rerouted because their pins changed: the nets of every
-added cell, the 101 endpoints whose input moved to a new cone, the 1.0
-nets that lost dead loads or gained a feed or isolation buffer, and the
-neighbours that the router moved. No 1.0 cell moved or changed size, and
-the ``[frozen]`` check held ports, pins, outline, placement and the clock
-tree to the 1.0 database with the 504 removed cells and 42 new flops as
-its only exceptions.
+The stage counts 1,620 added cells and the sign-off 1,615; the difference
+equals the stage's 5 antenna diodes, which the sign-off's count appears to
+leave out (not checked cell by cell). They are 1,087 gates and 42 flops of
+the new cones, 16 feed buffers (reset and scan enable of the new flops),
+456 isolation buffers (new loads of 448 1.0 nets), 14 repair buffers and 5
+antenna diodes. Nets are rerouted because their pins changed: the nets of
+every added cell, the 101 endpoints whose input moved to a new cone, the
+1.0 nets that lost dead loads or gained a feed or isolation buffer, and
+the neighbours that the router moved. No 1.0 cell moved or changed size,
+and the ``[frozen]`` check held ports, pins, outline, placement and the
+clock tree to the 1.0 database with the 504 removed cells and 42 new
+flops as its only exceptions.
 
 2 Timing against 1.0
 ====================
@@ -212,8 +219,19 @@ The excerpt of run eco1-signoff-1 is given below.
 
 .. include:: eco1-signoff-1-excerpt.rst
 
-6 Not run or open
-=================
+6 Release run
+=============
+
+In the same clone, moved to commit d0b2dba (the recorded figures and this
+record), ``signoff run signoff/harlech_pcp_eco1.toml --release`` gave
+SIGNOFF PASS with 32 checks passed, ``record`` (the figures within 2% of
+the recorded ones) and ``goals`` among them, and nothing open; ``levels``
+and ``faults`` had nothing to judge. Its excerpt is given below.
+
+.. include:: release-1.1-excerpt.rst
+
+7 Not run or open
+==================
 
 The checks ``levels`` and ``faults`` had nothing to judge (no hardened
 block inside, no planted fault listed), and ``record`` wrote the figures

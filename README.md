@@ -28,7 +28,7 @@ sign-off record. The hand-off views were built from the same database and
 read back. The records are in `runs/` ("Release 1.0", "Sign-off run
 signoff-4"), and `signoff/pending` has no row.
 
-**Release 1.1, signed off by its configuration; release run pending.** Release 1.1 adds the pulse's saturation
+**Release 1.1, signed off.** Release 1.1 adds the pulse's saturation
 count to record word 0 (bits 31:21) and reads `ID` as 0x5043_5002
 (Harlech-PCP integration, section 8). The change is a patch in `eco/`,
 which make applies to a copy under `build/eco1/src`; the 1.0 RTL, scripts
@@ -37,21 +37,29 @@ rebuilds the 1.0 database exactly. The ECO stage (`make eco1`) copies the
 changed cones into the routed 1.0 database with every 1.0 cell in place
 and size, and routes only the touched nets. In a clean clone of commit
 efd155c, `make final` rebuilt release 1.0 byte for byte; moved to commit
-595b22c, `make signoff-1v0` gave SIGNOFF PASS for 1.0 again (run
-signoff-6), and `make eco1-signoff` built the ECO (run eco1-9: 1,620 cells
-added, 504 removed, none of 1.0 moved or resized), ran the own checks on
+85c3c84, `make signoff-1v0` gave SIGNOFF PASS for 1.0 again (run
+signoff-6), and at commits 595b22c and 29ae550 `make eco1-signoff` built
+the ECO (run eco1-9: 1,615 cells added by the sign-off's count, 504
+removed, none of 1.0 moved or resized), ran the own checks on
 the 1.1 copy and the ECO database, and the whole sign-off of
 `signoff/harlech_pcp_eco1.toml` with its `[frozen]` table and goals (run
 eco1-signoff-1): SIGNOFF PASS, with setup +0.225 ns and hold +0.060 ns
-(figures below). The release run `signoff run signoff/harlech_pcp_eco1.toml
---release` follows on the commit that records these figures. The records are in
+(figures below). Moved to commit d0b2dba, which adds the recorded figures
+and the records, the clone gave SIGNOFF PASS in `signoff run
+signoff/harlech_pcp_eco1.toml --release` (run release-1.1, 32 checks),
+and `signoff/pending` has no row. The clone did not run one `make
+signoff` from one commit: each half ran at the commits above, whose
+changes did not touch the stages that had already run, and one stamp of
+the ECO stage was restored by hand after a fault of the Makefile
+(runs/, "Release 1.1", which gives the steps). The records are in
 `runs/` ("Release 1.1", "Run record: functional ECO of 1.1"). The layout
 picture above is that of 1.0; `runs/eco1_cells.png` marks the ECO's cells
 on the 1.1 GDS.
 
-Release 1.0 is built with `make final` (and signed off with `make
-signoff-1v0`) from any commit since b8f90b0; its hand-off views are in
-`build/flow/views`, those of 1.1 in `build/eco1/views`.
+Release 1.0 is built with `make final` from any commit since b8f90b0
+and signed off alone with `make signoff-1v0` (since commit 85c3c84); its
+hand-off views are in `build/flow/views`, those of 1.1 in
+`build/eco1/views`.
 
 The RTL was frozen at commit 0fec15e, and the outline derived then is
 fixed in the flow: a die of 1,557.60 x 1,402.38 um (2,184,347 um2), core
@@ -92,7 +100,7 @@ from the routed layout.
 
 The figures of release 1.1 that differ from 1.0 are given below, from
 run eco1-signoff-1 of the ECO configuration, which holds the same locked
-limits. Every other row above holds for 1.1 too (run eco1-signoff-1 and
+limits; run release-1.1 on commit d0b2dba gave the same figures. Every other row above holds for 1.1 too (run eco1-signoff-1 and
 the own checks on the ECO database).
 
 | Target | Limit | Measured, release 1.1 | Run |
