@@ -47,22 +47,25 @@ No tool computes a functional patch, so the ECO is made in three steps.
 
 The trials are given below. Timing is the setup slack at the slow corner
 on the sign-off's own extraction (``signoff run --only parasitics``) of
-the routed ECO database, read with the flow's constraints.
+the routed ECO database, read with the flow's constraints. From eco1-8 on
+it is read at the ECO's own endpoints; the whole block reads -0.048 ns
+(eco1-8) and -0.083 ns (eco1-9) there, on 1.0 paths that read -0.066 ns
+in 1.0.
 
-=======  ===========  =====  =======  ==========  =======  ===============
-Trial    Cells added  Dead   Touched  Router      Antenna  Setup, slow
-                      cells  nets     markers     nets     (sign-off RC)
-=======  ===========  =====  =======  ==========  =======  ===============
-eco1-1   886          504    1,974    0           3, fixed -3.356 ns
-eco1-2   1,858        504    2,959    0           6, fixed -2.149 ns
-eco1-3   1,138        504    2,249    0           7, fixed -3.016 ns
-eco1-4   1,238        504    2,349    0           9, fixed -0.753 ns
-eco1-5   --           504    --       --          --       stopped
-eco1-6   1,640        504    2,759    0           7, fixed -0.377 ns
-eco1-7   --           504    --       --          --       stopped
-eco1-8   1,595        504    2,729    0           2, fixed +0.166 ns
-eco1-9   1,620        504    2,753    0           4, fixed +0.110 ns
-=======  ===========  =====  =======  ==========  =======  ===============
+======  ===========  =====  =======  =======  ========  =============
+Trial   Cells added  Dead   Touched  Router   Antenna   Setup, slow
+                     cells  nets     markers  nets      (sign-off RC)
+======  ===========  =====  =======  =======  ========  =============
+eco1-1  886          504    1,974    0        3, fixed  -3.356 ns
+eco1-2  1,858        504    2,959    0        6, fixed  -2.149 ns
+eco1-3  1,138        504    2,249    0        7, fixed  -3.016 ns
+eco1-4  1,238        504    2,349    0        9, fixed  -0.753 ns
+eco1-5  --           504    --       --       --        stopped
+eco1-6  1,640        504    2,759    0        7, fixed  -0.377 ns
+eco1-7  --           504    --       --       --        stopped
+eco1-8  1,595        504    2,729    0        2, fixed  +0.166 ns
+eco1-9  1,620        504    2,753    0        4, fixed  +0.110 ns
+======  ===========  =====  =======  =======  ========  =============
 
 In every trial no 1.0 cell moved or changed size, the detailed router kept
 the wires of the untouched nets without a stop (the earlier DRT-1010 of the

@@ -14,6 +14,7 @@ with an error rather than writing an empty excerpt.
 
 import argparse
 import json
+import re
 import sys
 
 MAX_ITEMS = 40      # failing items listed for one check
@@ -23,6 +24,11 @@ MAX_TEXT = 160      # characters of an item's text
 def cut(text, width=MAX_TEXT):
     text = " ".join(str(text).split())
     return text if len(text) <= width else text[:width - 3] + "..."
+
+
+# A name cut after an underscore would read as a link in reStructuredText
+def plain(text):
+    return re.sub(r"_(?=\W|$)", r"\\_", text)
 
 
 def table(rows, heads):
@@ -82,7 +88,7 @@ def main():
         items = [i for i in (check.get("items") or [])
                  if i.get("status") not in ("pass", "n/a", "na")]
         for item in items[:MAX_ITEMS]:
-            out.append(f"- ``{name}:{item.get('name')}`` ({item.get('status')}): {cut(item.get('text', ''))}")
+            out.append(f"- ``{name}:{item.get('name')}`` ({item.get('status')}): {plain(cut(item.get('text', '')))}")
             listed += 1
         if len(items) > MAX_ITEMS:
             out.append(f"- ``{name}``: {len(items) - MAX_ITEMS} more items not passed, in the report")
@@ -93,7 +99,7 @@ def main():
     notes = [(name, note) for name, check in checks.items() for note in check.get("notes") or []]
     if notes:
         out += ["Notes", "-----", ""]
-        out += [f"- ``{name}``: {cut(note)}" for name, note in notes]
+        out += [f"- ``{name}``: {plain(cut(note))}" for name, note in notes]
         out.append("")
 
     figures = dict(report.get("figures") or {})
