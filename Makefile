@@ -111,12 +111,8 @@ eco_inputs = flow/routing.tcl flow/extraction.tcl flow/eco_common.tcl
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/detail_route.odb flow/eco.tcl $(eco_inputs) $(flow_common) FORCE
 	$(call stamp,$(FLOW_DIR)/detail_route.odb flow/eco.tcl $(eco_inputs) $(flow_common))
 
-# The views of the ECO database are made by this file with FLOW_DIR set to
-# the ECO's folder and ECO_VIEWS set, where final.odb is the ECO's own
-ifndef ECO_VIEWS
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.stamp
 	$(call run_logged,$(OPENROAD) -no_init -no_splash -exit flow/eco.tcl,eco)
-endif
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
 
@@ -229,6 +225,10 @@ density: $(FLOW_DIR)/reports/density.txt
 $(FLOW_DIR)/reports/power_sources.toml: $(FLOW_DIR)/final.odb flow/power_sources.tcl flow/settings.tcl
 	$(call run_logged,$(OPENROAD) -no_init -no_splash -exit flow/power_sources.tcl,power_sources)
 
+# The pins as the top sees them, held to the committed list of release 1.1
+$(FLOW_DIR)/reports/pins.txt: $(FLOW_DIR)/final.odb flow/pin_list.tcl flow/settings.tcl
+	$(call run_logged,$(OPENROAD) -no_init -no_splash -exit flow/pin_list.tcl,pin_list)
+
 # ---------------------------------------------------------------------------
 # Timing reports
 # ---------------------------------------------------------------------------
@@ -256,11 +256,12 @@ route: eco $(FLOW_DIR)/reports/global_route.png \
 
 gds: $(FLOW_DIR)/final.gds
 
-views: $(hand_off) $(FLOW_DIR)/reports/views_check.txt
+views: $(hand_off) $(FLOW_DIR)/reports/views_check.txt views-scan
 
 sources: $(FLOW_DIR)/reports/power_sources.toml
 
 final: route gds views $(FLOW_DIR)/reports/layout.png $(FLOW_DIR)/reports/power_sources.toml \
+       $(FLOW_DIR)/reports/pins.txt \
        $(foreach mode,$(MODES),$(FLOW_DIR)/reports/final.$(mode).timing.rpt) \
        $(FLOW_DIR)/reports/density.txt
 
@@ -311,8 +312,9 @@ ci-checks: ci-flow
 	bash scripts/check_reset_x.sh
 	bash scripts/check_scan_shift.sh --db $(FLOW_DIR)/detail_place.odb
 	bash scripts/check_fifo_fill.sh
+	bash scripts/check_saturation.sh
 
-ci: ci-models ci-function ci-units ci-checks ci-early ci-eco1
+ci: ci-models ci-function ci-units ci-checks ci-early
 
 # ---------------------------------------------------------------------------
 # Whole sign-off
@@ -325,25 +327,17 @@ SIGNOFF_OUT ?= build/signoff/harlech_pcp
 SIGNOFF_RUN ?= signoff
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-checks
+.PHONY: signoff-checks
 signoff-checks: final
 	bash scripts/check_butterfly_latency.sh
 	bash scripts/check_surface_loop.sh
 	bash scripts/check_reset_x.sh
 	bash scripts/check_scan_shift.sh --db $(FLOW_DIR)/final.odb
 	bash scripts/check_fifo_fill.sh
+	bash scripts/check_saturation.sh
 
-# Release 1.0 is signed off, and the ECO of release 1.1 is built on its
-# database and signed off with its own configuration and checks. The two
-# halves share only the 1.0 database, so 'make -k -j2 signoff' runs them
-# side by side and finishes both when one fails.
-ECO_SIGNOFF_OUT ?= build/signoff/harlech_pcp_eco1
-ECO_SIGNOFF_RUN ?= eco1-signoff
-
-.PHONY: signoff-1v0
-signoff: signoff-1v0 eco1-signoff
-
-signoff-1v0: signoff-checks
+.PHONY: signoff
+signoff: signoff-checks
 	@status=0; \
 	$(SIGNOFF) run signoff/harlech_pcp.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
 	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_OUT)/report.json --run $(SIGNOFF_RUN) \
@@ -351,42 +345,13 @@ signoff-1v0: signoff-checks
 	    --command "signoff run signoff/harlech_pcp.toml $(SIGNOFF_ARGS)" --out build/signoff/excerpt.rst; \
 	exit $$status
 
-.PHONY: eco1-checks eco1-signoff ci-eco1
-
-# The project's own checks on the 1.1 RTL and the ECO database, from the
-# patched copy
-eco1-checks: eco1
-	cd $(ECO_SRC) && bash scripts/check_butterfly_latency.sh
-	cd $(ECO_SRC) && bash scripts/check_surface_loop.sh
-	cd $(ECO_SRC) && bash scripts/check_reset_x.sh
-	cd $(ECO_SRC) && bash scripts/check_fifo_fill.sh
-	cd $(ECO_SRC) && bash scripts/check_saturation.sh
-	cd $(ECO_SRC) && bash scripts/check_scan_shift.sh --db ../final.odb --report ../reports/scan_chains.rpt
-
-eco1-signoff: eco1-checks
-	@status=0; \
-	$(SIGNOFF) run signoff/harlech_pcp_eco1.toml -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
-	$(PYTHON) scripts/signoff_excerpt.py $(ECO_SIGNOFF_OUT)/report.json --run $(ECO_SIGNOFF_RUN) \
-	    --commit "$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- 2>/dev/null || echo ' with changes')" \
-	    --command "signoff run signoff/harlech_pcp_eco1.toml $(SIGNOFF_ARGS)" --out build/signoff/eco1_excerpt.rst; \
-	exit $$status
-
-# The 1.1 tests on the patched copy, on every landing
-ci-eco1: eco1-src
-	cd $(ECO_SRC) && $(PYTHON) model/check_float.py
-	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py --check
-	cd $(ECO_SRC) && bash tests/unit/fabric/run.sh
-	cd $(ECO_SRC) && bash tests/unit/surface/run.sh
-	cd $(ECO_SRC) && bash scripts/check_saturation.sh
-	$(SIGNOFF) run signoff/harlech_pcp_eco1.toml -j $(SIGNOFF_CORES) --out build/signoff/ci-eco1 --only lock,design,bench
-
 # ---------------------------------------------------------------------------
-# Release 1.1 views
+# Scan-mode timing views and antenna abstract
 # ---------------------------------------------------------------------------
 
 # The timing model of each corner with both modes' arcs, on the SPEF that
-# the corner's 1.0 rule wrote, and the abstract with antenna figures, made
-# from the 1.0 abstract and the routed database
+# the corner's view rule wrote, and the abstract with antenna figures, made
+# from the plain abstract and the routed database
 scan_view_inputs = $(FLOW_DIR)/final.odb flow/views_scan_liberty.tcl $(flow_common)
 
 # $(1) corner
@@ -408,131 +373,45 @@ $(FLOW_DIR)/views.antenna.stamp: $(antenna_view_inputs) FORCE
 $(VIEWS_DIR)/harlech_pcp.antenna.lef: $(FLOW_DIR)/views.antenna.stamp
 	$(call run_logged,$(OPENROAD) -no_init -no_splash -exit flow/views_antenna.tcl,views.antenna)
 
-release11_views = $(VIEWS_DIR)/harlech_pcp.antenna.lef \
-                  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/harlech_pcp.$(corner).func_shift.lib)
+scan_views = $(VIEWS_DIR)/harlech_pcp.antenna.lef \
+             $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/harlech_pcp.$(corner).func_shift.lib)
 
 # Read-back of the scan arcs and antenna figures
-release11_check_inputs = $(release11_views) $(VIEWS_DIR)/harlech_pcp.v $(VIEWS_DIR)/harlech_pcp.shift.sdc \
-                         flow/views_check_release11.tcl $(flow_common)
-release11_check_run    = CHECK_REPORT=$@.part $(OPENROAD) -no_init -no_splash -exit flow/views_check_release11.tcl
+scan_check_inputs = $(scan_views) $(VIEWS_DIR)/harlech_pcp.v $(VIEWS_DIR)/harlech_pcp.shift.sdc \
+                    flow/views_check_scan.tcl $(flow_common)
+scan_check_run    = CHECK_REPORT=$@.part $(OPENROAD) -no_init -no_splash -exit flow/views_check_scan.tcl
 
-$(FLOW_DIR)/views_check_release11.stamp: $(release11_check_inputs) FORCE
-	$(call stamp,$(release11_check_inputs))
+$(FLOW_DIR)/views_check_scan.stamp: $(scan_check_inputs) FORCE
+	$(call stamp,$(scan_check_inputs))
 
-$(FLOW_DIR)/reports/views_check_release11.txt: $(FLOW_DIR)/views_check_release11.stamp
+$(FLOW_DIR)/reports/views_check_scan.txt: $(FLOW_DIR)/views_check_scan.stamp
 	@rm -f $@ $@.part
-	$(call run_logged,VIEW=lef $(release11_check_run),views_check_release11.lef)
-	$(call run_logged,VIEW=slow $(release11_check_run),views_check_release11.slow)
-	$(call run_logged,VIEW=fast $(release11_check_run),views_check_release11.fast)
+	$(call run_logged,VIEW=lef $(scan_check_run),views_check_scan.lef)
+	$(call run_logged,VIEW=slow $(scan_check_run),views_check_scan.slow)
+	$(call run_logged,VIEW=fast $(scan_check_run),views_check_scan.fast)
 	@mv $@.part $@
 	@echo "views check: scan arcs and antenna figures read back without a fault, report in $@"
 
-.PHONY: views-release11
-views-release11: $(release11_views) $(FLOW_DIR)/reports/views_check_release11.txt
+.PHONY: views-scan
+views-scan: $(scan_views) $(FLOW_DIR)/reports/views_check_scan.txt
 
 # ---------------------------------------------------------------------------
-# Release 1.1: functional ECO on the routed 1.0 database
+# Earlier releases
 # ---------------------------------------------------------------------------
 
-# The 1.1 RTL, model, bench, cases and documents are the 1.0 files with
-# eco/harlech_pcp_1v1.patch applied, in a copy under build/. The ECO stage
-# copies the changed cones of the new synthesis into the 1.0 database.
-ECO_DIR       = build/eco1
-ECO_SRC       = $(ECO_DIR)/src
-ECO_PATCH     = eco/harlech_pcp_1v1.patch
-ECO_COPY      = rtl model tb tests doc scripts design.json
-ECO_BASE_RUN  = build/signoff/eco1_base
-ECO_ROUTE_RUN = build/signoff/eco1_route
-$(shell mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs)
-eco_copied    = $(shell find $(ECO_COPY) -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
+# A release is rebuilt from its own commit in a folder of its own, for
+# example 'make release-1.1 RELEASE_GOAL=signoff'. Release 1.0 is the base
+# build 'final'; release 1.1 is the ECO 'eco1' on that build.
+RELEASE_1.0_COMMIT = a7705a9
+RELEASE_1.1_COMMIT = d0b2dba
+RELEASE_1.0_GOAL   = final
+RELEASE_1.1_GOAL   = eco1
+RELEASE_GOAL      ?=
 
-# The views of the ECO database are made by a second make with FLOW_DIR set
-# to the ECO's folder, where these rules would take the ECO database for
-# the 1.0 one and build the ECO again on it
-ifndef ECO_VIEWS
-
-$(ECO_DIR)/src.stamp: $(ECO_PATCH) $(eco_copied) FORCE
-	$(call stamp,$(ECO_PATCH) $(eco_copied))
-
-$(ECO_DIR)/files.f: $(ECO_DIR)/src.stamp
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPY) $(ECO_SRC)/
-	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
-	sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/rtl/files.f > $@
-
-eco_rtl = $(shell cat $(ECO_DIR)/files.f 2>/dev/null)
-
-$(ECO_DIR)/synth.stamp: $(ECO_DIR)/files.f $(eco_rtl) flow/synth.tcl flow/settings.tcl FORCE
-	$(call stamp,$(ECO_DIR)/files.f $(eco_rtl) flow/synth.tcl flow/settings.tcl,BUTTERFLIES=$(BUTTERFLIES))
-
-# The 1.0 synthesis settings on the patched RTL
-$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
-	$(call run_logged,FLOW_DIR=$(ECO_DIR) RTL_LIST=$(ECO_DIR)/files.f $(YOSYS) -c flow/synth.tcl,eco1_synth)
-
-$(ECO_DIR)/generic_old.v: $(RTL_LIST) $(rtl_files) eco/generic.tcl flow/settings.tcl
-	$(call run_logged,FLOW_DIR=$(ECO_DIR) GENERIC_OUT=$@ $(YOSYS) -c eco/generic.tcl,eco1_generic_old)
-
-$(ECO_DIR)/generic_new.v: $(ECO_DIR)/synth.stamp eco/generic.tcl
-	$(call run_logged,FLOW_DIR=$(ECO_DIR) RTL_LIST=$(ECO_DIR)/files.f GENERIC_OUT=$@ $(YOSYS) -c eco/generic.tcl,eco1_generic_new)
-
-$(ECO_DIR)/base_netlist.txt: $(FLOW_DIR)/final.odb eco/dump_netlist.tcl
-	@mkdir -p $(ECO_DIR)/logs
-	$(call run_logged,ECO_DUMP_DB=$< ECO_DUMP_OUT=$@ $(OPENROAD) -no_init -no_splash -exit eco/dump_base.tcl,eco1_dump)
-
-$(ECO_DIR)/eco_edits.tcl: $(ECO_DIR)/base_netlist.txt $(ECO_DIR)/generic_old.v $(ECO_DIR)/generic_new.v $(ECO_DIR)/synth.v eco/netlist_eco.py
-	$(PYTHON) eco/netlist_eco.py --base $(ECO_DIR)/base_netlist.txt --generic-old $(ECO_DIR)/generic_old.v \
-	    --generic-new $(ECO_DIR)/generic_new.v --synth $(ECO_DIR)/synth.v \
-	    --edits $@ --report $(ECO_DIR)/reports/eco1_plan.txt
-
-# The sign-off's extraction of the routed 1.0 block, on which the ECO times
-# every net that it leaves as it was
-$(ECO_BASE_RUN)/parasitics/slow_1p08V_125C.spef: $(FLOW_DIR)/final.odb
-	$(SIGNOFF) run signoff/harlech_pcp.toml -j $(SIGNOFF_CORES) --out $(ECO_BASE_RUN) --only parasitics
-
-eco1_inputs = $(FLOW_DIR)/final.odb $(ECO_DIR)/eco_edits.tcl $(ECO_BASE_RUN)/parasitics/slow_1p08V_125C.spef \
-              eco/eco1.tcl eco/eco_common.tcl flow/routing.tcl $(flow_common)
-
-$(ECO_DIR)/eco1.stamp: $(eco1_inputs) FORCE
-	$(call stamp,$(eco1_inputs))
-
-$(ECO_DIR)/eco1_route.odb: $(ECO_DIR)/eco1.stamp
-	$(call run_logged,FLOW_DIR=$(ECO_DIR) ECO_BASE=$(FLOW_DIR)/final.odb ECO_EDITS=$(ECO_DIR)/eco_edits.tcl \
-	    ECO_SPEF=$(ECO_BASE_RUN)/parasitics ECO_BASE_CHAINS=$(FLOW_DIR)/reports/scan_chains.rpt \
-	    $(OPENROAD) -no_init -no_splash -exit eco/eco1.tcl,eco1)
-
-# The sign-off's extraction of the ECO database, on which the ECO's timing
-# is judged and, where short, repaired once more
-$(ECO_ROUTE_RUN)/parasitics/slow_1p08V_125C.spef: $(ECO_DIR)/eco1_route.odb
-	$(SIGNOFF) run signoff/harlech_pcp_eco1.toml -j $(SIGNOFF_CORES) --out $(ECO_ROUTE_RUN) --only parasitics \
-	    -D database=$(ECO_DIR)/eco1_route.odb
-
-eco1_final_inputs = $(ECO_DIR)/eco1_route.odb $(ECO_ROUTE_RUN)/parasitics/slow_1p08V_125C.spef eco/eco1_final.tcl \
-                    eco/eco_common.tcl flow/routing.tcl $(flow_common)
-
-$(ECO_DIR)/eco1_final.stamp: $(eco1_final_inputs) FORCE
-	$(call stamp,$(eco1_final_inputs))
-
-$(ECO_DIR)/final.odb: $(ECO_DIR)/eco1_final.stamp
-	$(call run_logged,FLOW_DIR=$(ECO_DIR) ECO_BASE_DUMP=$(ECO_DIR)/base_netlist.txt ECO_SPEF=$(ECO_ROUTE_RUN)/parasitics \
-	    $(OPENROAD) -no_init -no_splash -exit eco/eco1_final.tcl,eco1_final)
-
-endif
-
-.PHONY: eco1 eco1-src eco1-views
-eco1-src: $(ECO_DIR)/files.f
-
-eco1: $(ECO_DIR)/final.odb
-	$(MAKE) eco1-views
-	$(MAKE) $(ECO_DIR)/reports/eco1_cells.png
-
-# The layout picture with the ECO's added cells marked
-$(ECO_DIR)/reports/eco1_cells.png: $(ECO_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DIR)/reports/eco1.txt eco/eco_image.py
-	$(KLAYOUT) -zz -r eco/eco_image.py -rd input_file=$(ECO_DIR)/final.gds -rd def_file=$(ECO_DIR)/final.def \
-	    -rd cells_file=$(ECO_DIR)/reports/eco1.txt -rd image_file=$@
-
-# GDS, views, supply sources and timing reports of the ECO database, by the
-# 1.0 rules
-eco1-views:
-	$(MAKE) FLOW_DIR=$(ECO_DIR) ECO_VIEWS=1 gds views views-release11 sources \
-	    $(ECO_DIR)/reports/layout.png $(foreach mode,$(MODES),$(ECO_DIR)/reports/final.$(mode).timing.rpt)
+.PHONY: release-1.0 release-1.1
+release-1.0 release-1.1: release-%:
+	rm -rf build/release-$*/src
+	mkdir -p build/release-$*/src build/release-$*/build
+	git archive $(RELEASE_$*_COMMIT) | tar -x -C build/release-$*/src
+	ln -sfn ../build build/release-$*/src/build
+	$(MAKE) -C build/release-$*/src $(or $(RELEASE_GOAL),$(RELEASE_$*_GOAL))

@@ -70,7 +70,8 @@
       "+test=reset_compute",
       "+test=reset_fabric",
       "+test=reset_sweep",
-      "+test=review"
+      "+test=review",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

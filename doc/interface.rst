@@ -61,6 +61,11 @@ is taken, except at a compute reset, which withdraws it (specification,
 section 3.3). The input stream is held off only with ``CTRL.HOLD_OFF`` set
 (specification, section 2.11).
 
+Each pulse leaves ``m_axis`` as its gates followed by five record words
+with ``m_axis_tuser`` high (specification, section 2.9). Bits 31:21 of
+record word 0 hold the pulse's saturation count. Release 1.0, whose
+``ID`` reads 0x5043_5001, sends these bits as zero.
+
 3 AHB-Lite slave
 ================
 
@@ -102,7 +107,7 @@ response. Every register resets to 0 except ``ID``.
 =======  ==============  ====  ================================================
 Address  Name            Type  Fields
 =======  ==============  ====  ================================================
-0x000    ``ID``          RO    31:0 0x5043_5001
+0x000    ``ID``          RO    31:0 0x5043_5002
 0x004    ``CTRL``        RW    0 ``ENABLE``, 1 ``SUBTRACT``, 2 ``REPLICA_SEL``,
                                3 ``HOLD_OFF``
 0x008    ``IFFT_MASK``   RW    7:0 halving of inverse stage 0 to 7

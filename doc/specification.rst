@@ -231,7 +231,7 @@ Word  Bits     Content
 0     18       input overflow
 0     19       saturation
 0     20       reset record (0 in a pulse record)
-0     31:21    zero
+0     31:21    saturation count
 1     15:0     peak gate q
 1     17:16    offset index
 1     31:18    zero
@@ -256,6 +256,17 @@ saturation         any ``sat16`` of the pulse saturated: in a butterfly, in
                    the product pass or in the subtractor, for any position
                    of any of its blocks
 =================  ==========================================================
+
+The saturation count is the number of operations of the pulse in which any
+``sat16`` saturated, over every position of every block. The operations
+are the butterflies of the forward and inverse transforms, the bins of the
+product pass and the corrected gates of the subtractor. A butterfly counts
+once however many of its ``sat16`` steps saturate, and a bin or a corrected
+gate counts once whether I, Q or both saturate. The count is held at 2,047
+when it would go higher. A saturation counts in the record of the pulse
+that it belongs to, even when the engine has started the next pulse while
+the subtractor still corrects this one. The count is 0 exactly when the
+saturation flag is clear.
 
 After every compute reset, one reset record leaves before any gate: a
 single word with bit 20 set and all other bits zero, with ``m_axis_tuser``
@@ -642,6 +653,13 @@ until those releases are done, so at the decision the head of the buffer is
 the first gate to correct. At most 128 + 32 + 16 gates are held, so the
 buffer never blocks the gate that ends a window. The read-out stalls gate
 by gate while ``m_axis_tready`` is low.
+
+The saturation flag and count of a pulse travel with its gates. The engine
+collects them over the pulse's blocks and copies them for each block's
+read-out, and the locator takes them with the pulse's last gate. The
+subtractor keeps the flag and count of its own corrected gates and merges
+them with the locator's when it forms record word 0. Each unit clears its
+part before the next pulse, and a compute reset clears all of them.
 
 6 Physical design
 =================

@@ -16,7 +16,10 @@ with the model's. The record bits for overrun and input overflow depend on
 timing, so the bench works them out from what it saw at the ports. Where
 the specification lets a pulse take either of two sets, the case gives both
 packets, and the bench passes the pulse if one of them matches every word.
-The runs are selected by plusargs and listed below.
+Each case is read from ``tests/cases/NAME.hex``, or from the folder that
+the plusarg ``+cases=DIR`` gives, so that a copy of the project in another
+folder can be run from the project root. The runs are selected by plusargs
+and listed below.
 
 ================  =========================================================
 Run               Content
@@ -37,9 +40,10 @@ surface           window placement, clipped and short windows, peak at the
                   window edges, a moving peak, every threshold bit, all
                   three thresholds on the boundary with the peak on even
                   and odd gates, subtraction at the pulse edges
-ahb               register map and reset values, ``COMMIT``, wait states,
-                  every ERROR case, memory windows, accesses that meet the
-                  engine and the subtractor
+ahb               register map and reset values, ``COMMIT``, a second
+                  ``COMMIT`` during a copy with a write behind it, wait
+                  states, every ERROR case, memory windows, accesses that
+                  meet the engine and the subtractor
 overrun           strobe with a configuration change during a long pulse
 reset_compute     ``rst_n`` alone in mid-traffic with ``m_axis_tready`` low,
                   the reset record, access in the first cycle after it
@@ -52,6 +56,10 @@ review            a strobe lost in a compute reset, a strobe 200 ns after a
                   ``IFFT_MASK`` in both orders, window recovery after
                   1,024-gate pulses tracked near gate 1,000 and shorter
                   pulses, a commit 14 to 189 ns before a strobe
+saturation        the saturation count of record word 0 in butterflies,
+                  product bins and corrected gates, engine and subtractor
+                  counting in the same cycles, the hold at 2,047, pulses
+                  back to back, a held output and a compute reset
 ================  =========================================================
 
 The specification's rules are covered as given below.
@@ -64,6 +72,8 @@ window, peak and offset index (2.7)                        surface, stream
 window recovery after a pulse with no surface (2.7)        review, ddc
 subtraction (2.8)                                          surface, stream
 record fields and flags, reset record (2.9)                every run
+saturation count and its hold at 2,047 (2.9)               saturation, stream,
+                                                           surface
 commit, pending set, first mark, 200 ns rule (2.10)        overrun, review
 sample acceptance, hold-off, full pulse table (2.11)       ddc, stream
 status flags (2.12)                                        ahb, ddc, reset runs
@@ -107,6 +117,53 @@ specification section 4.1, because the block's first gate lies inside the
 window and waits for the decision as well as for the release. On the
 frozen RTL, in which the framer took port A ahead of stage 0, the same
 run gave 2,669 cycles for M1 and M3, above the limit (review case 19).
+The 1.1 RTL, which adds the saturation count, gives the same figures for
+every pattern. The eleven runs take 13.1 s together in the sign-off's
+bench, against 40 s.
+
+The saturation run loads a second replica whose bins are all 1 + j, so
+that each gate is (1 + j) times its sample, and templates of -(1 + j), so
+that a corrected gate g becomes g + (1 + j) v. Gates and corrections can
+then be set sample by sample. Full-scale samples of random sign saturate
+about 370 butterflies a block, and a pair of samples 32,767 and -32,768
+that forward stage 0 takes together saturates one butterfly. Every window
+is three gates wide, so the peak is the window's second gate. The model
+gives the count of each pulse exactly, and the bench compares the five
+record words bit for bit. The pulses are given below.
+
+=====  ==================================================  ===============
+Pulse  Content                                             Count (before
+                                                           the hold)
+=====  ==================================================  ===============
+N1     no saturation                                       0
+P1     1 butterfly, 1 product bin and 45 corrected gates   47
+       that saturate above 32,767 in I, in Q or in both
+C1     64 corrections in the cycles of forward stage 0     219
+       of the next block of the pulse, whose butterflies
+       64 to 127 saturate
+H1     full-scale samples over seven blocks                2,047 (2,626)
+N2     no saturation, straight after H1                    0
+X1     full-scale samples, exactly 2,047                   2,047
+C2     as C1 after 1,983 earlier saturations, so that the  2,047 (2,199)
+       count passes 2,047 in those cycles
+A1     64 corrections up to the pulse's last gate, which   64
+       leaves just before the record, beside the first
+       forward stage of A2
+A2     64 saturated butterflies in forward stage 0 of its  155
+       only block, straight after A1
+B1     output held low for 8,000 cycles, 32 corrections    32
+       below -32,768 in I, in Q or in both, made after
+       B2's engine has counted
+B2     counted in the engine while B1 waits                80
+R1     the first pulse after a compute reset in a pulse    86
+       whose engine and subtractor had both counted
+=====  ==================================================  ===============
+
+On the RTL, C1 and C2 have 61 cycles in which the engine and the
+subtractor count for the same pulse, and in one of them the count of C2
+goes from 2,046 to 2,048. The subtractor of A1 counts in 26 cycles in
+which the engine counts for A2. The own check of section 2 measures these
+cycles.
 
 2 Own checks
 ============
@@ -127,6 +184,15 @@ check_reset_x.sh                four-state Icarus run: no control output
                                 unknown after reset
 check_scan_shift.sh             shift through every chain of the placed
                                 netlist at 25 MHz in both domains
+check_saturation.sh             the saturation run with a monitor bound
+                                into the macro: cycles in which the engine
+                                and the subtractor count for the same
+                                pulse in C1 and C2, the count passing
+                                2,047 in such a cycle in C2, the
+                                subtractor of A1 beside the engine of A2,
+                                the engine of B2 before the last
+                                correction of B1, and every count equal to
+                                its record
 floorplan_check.tcl             the outline fixed at RTL freeze (die and
                                 core in the database and the flow's
                                 settings), the freeze's utilization, aspect,
@@ -165,6 +231,36 @@ filled the FIFO and dropped 7 samples, and with stage 0 holding port A and
 one sample in 11 cycles (``--interval 11``), the check fails with 1,218
 dropped samples.
 
+The saturation check reads the engine's and the subtractor's counting
+registers (``u_engine.saturation_pending`` and
+``u_subtractor.saturation_pending``) on their gated clocks, numbers the
+pulses by the engine's first blocks and the subtractor's pulse records, and
+finds the marked pulses in the case's list. Its results on the 1.1 RTL are
+given below.
+
+======  =========================================  ==========  ============
+Pulse   Measure                                    Cycles      Count
+======  =========================================  ==========  ============
+C1      engine and subtractor in one cycle         61          3 to 125
+C2      engine and subtractor in one cycle         61          1,986 to
+                                                               2,108
+C2      cycle in which the count passes 2,047      1           2,046 to
+                                                               2,048
+A1      subtractor beside the engine of A2         26
+B1      counts of B2's engine before B1's last     72 counts
+        correction
+======  =========================================  ==========  ============
+
+The check was seen to fail on two cases written from the model with other
+constants, in which the bench itself passes. With the peak 20 gates into
+the window block (``COINCIDENCE_OFFSET`` 20), the corrections end before
+the next block's stage 0 and the check fails with "pulse C1: engine and
+subtractor never count in one cycle". With 1,880 saturations before C2's
+window block (``HOLD_BEFORE_WINDOW`` 1,880), the count passes 2,047 in the
+next block's inverse transform, and the check fails with "pulse C2: the
+count reaches 2047 with engine alone (2046 to 2047), not in a cycle of
+both".
+
 The model's own check, ``model/check_float.py``, holds the fixed-point
 transforms and whole pulses to float64 FFTs and convolution within the
 rounding bound.
@@ -172,34 +268,172 @@ rounding bound.
 3 Mutants
 =========
 
-The sign-off mutant check passes its bars. Three mutants survive, and each
-changes nothing visible at the ports under any legal stimulus, for the
-reasons given below. No test was written for them.
+The sign-off mutant check passes its bars on the 1.1 RTL with the default
+draw, which is the one that the sign-off takes, and with the draws of seeds
+1, 2 and 3, as given below. The default draw is not the draw of seed 1.
+It leaves the same three survivors as the draw of release 1.0, at the
+lines that the change moved.
 
-=========================================  ==================================
-Survivor                                   Reason it is not visible
-=========================================  ==================================
-``u_subtractor.pulse_finished`` not reset  it can stay high only in the
-                                           first cycle of a reset, while
-                                           every module that reads it is
-                                           held in reset
-``release_step`` allowed outside RUN and   outside those states the release
-FINISH in the locator                      and gate counts are equal, so the
-                                           step is 0 either way
-``state == IDLE`` stuck at 0 in the        a first set clears the tracked
-locator's tracking register                window anyway, because the window
-                                           start ignores the tracking state
-                                           for a first set, and the pulse's
-                                           decision rewrites it
-=========================================  ==================================
+========  ===================  ===================  =========
+Draw      All modules, caught  Control logic,       Survivors
+          (bar 85%)            caught (bar 70%)
+========  ===================  ===================  =========
+default   29 of 30             18 of 20             3
+1         28 of 30             16 of 20             6
+2         27 of 30             15 of 20             8
+3         26 of 30             16 of 20             8
+========  ===================  ===================  =========
 
-The mutant that inverts bit 6 of the locator's copy of ``THRESHOLD2`` (bit
-6 of 48 in ``u_locator.threshold``) at the register's input is caught by the
-surface run. The inverted input flips the bit in every locator clock cycle,
-so the copy is wrong only in alternate cycles. The run's pulses for single
-threshold bits in which bit 6 decides the index all have their peak on an
-odd gate and miss it, while the pulses with all three thresholds on the
-boundary fail with it wherever the peak is on an even gate.
+The survivors of the default draw change nothing visible at the ports
+under any legal stimulus, for the reasons given below, so no test can
+catch them.
+
+======  ==================================  ==================================
+Mutant  Change                              Reason it is not visible
+======  ==================================  ==================================
+4       ``u_subtractor.pulse_finished``     it can stay high only until the
+        not reset                           first clock edge of a compute
+                                            reset, which clears it because
+                                            ``m_axis_tvalid`` is held low.
+                                            Every module that reads it is
+                                            held in the same reset, and the
+                                            extra edge of the locator's
+                                            gated clock loads nothing,
+                                            because every load enable there
+                                            is held low by the reset
+92      ``state == RUN`` stuck at 1 in the  outside RUN and FINISH the
+        locator's ``release_step``          release and gate counts are
+                                            equal, so the step is 0 either
+                                            way. The locator leaves FINISH
+                                            only after record word 4, which
+                                            is issued only after every gate
+                                            is released, and SETUP clears
+                                            both counts
+104     ``state == IDLE`` stuck at 0 in     a first set clears the tracked
+        the locator's tracking register     window anyway, because the window
+                                            start ignores the tracking state
+                                            for a first set, and the pulse's
+                                            decision rewrites it. Every
+                                            pulse has a decision, at its
+                                            last window gate or at its last
+                                            gate
+======  ==================================  ==================================
+
+The default draw also inverts bit 6 of the locator's copy of
+``THRESHOLD2`` at the register's input (mutant 22), which flips the bit in
+every locator clock cycle. The surface run catches it with the pulses that
+have all three thresholds on the boundary and the peak on an even gate.
+
+The mutants that the four draws place in the saturation logic are given
+below with their verdicts.
+
+========  ======  ============================================  =================
+Draw      Mutant  Change                                        Verdict
+========  ======  ============================================  =================
+default   8       bit 4 of the butterfly's saturated Q value    caught by
+                  stuck at 1                                    reset_fabric
+default   28      ``gate_saturated`` stuck at 0 in              caught by
+                  ``u_subtractor.subtractor_saturated``         surface
+default   91      first-block condition stuck at 1 for the      caught by
+                  clear of the engine's                         saturation
+                  ``pulse_saturation_count``
+1         3       ``~rounded_q[17]`` stuck at 0 in the complex  caught by
+                  multiplier's saturated value                  saturation
+2         7       ``halve_flag`` of the butterfly inverted      caught by
+                                                                reset_fabric
+2         26      ``out_saturated`` stuck at 0 in the engine's  caught by
+                  saturation flag                               saturation
+2         91      ``difference_q < -32768`` stuck at 0 in       caught by
+                  ``u_subtractor.saturated_q``                  saturation
+3         28      ``halve_saturated`` of the butterfly stuck    caught by
+                  at 0                                          saturation
+3         94      ``state == RUN`` stuck at 1 in the locator's  proved
+                  ``pulse_saturation_count``                    equivalent
+========  ======  ============================================  =================
+
+Mutant 91 of seed 2 first survived, because no corrected gate saturated
+below -32,768 in Q alone. Pulse B1 was then given corrected gates below
+-32,768 in I alone, in Q alone and in both, and the saturation run catches
+the mutant.
+
+The draws place few mutants in the count itself, so twelve changes of the
+count logic were simulated on a copy of the RTL, each selected at run
+time, with the saturation, stream and surface runs. They are given below
+with the first failing check, packets counted from 0 after the reset
+record.
+
+=====================================================  ======================
+Change                                                 First failing check
+=====================================================  ======================
+engine count not held at 2,047                         saturation, H1
+read-out copy taken without the waiting flag           saturation, C1
+engine count cleared on every block                    saturation, P1
+engine count never cleared                             saturation, C1, and
+                                                       stream
+engine count cleared when the framer offers a first    saturation, P1, and
+block, taken or not                                    stream
+butterfly flag counted in its own cycle, not the next  none
+locator takes the count with the pulse's first gate    saturation, P1
+subtractor sum without the waiting flag                saturation, A1
+subtractor count of six bits                           saturation, C1
+subtractor sum not held at 2,047                       saturation, H1
+waiting flag carried into the next pulse's count       saturation, A2
+subtractor count not reset                             saturation, R1
+=====================================================  ======================
+
+The change that counts each butterfly flag in its own cycle moves the
+count one cycle earlier and changes no record, because the pipeline has
+drained before every transfer and before every first block. The stream
+and surface runs alone catch two of the twelve changes.
+
+The survivors of the three seeded draws lie in code that release 1.1 does
+not change, and are listed below. Apart from mutant 102 of seed 3, they
+were not analysed and no test was written for them, so they stay open.
+
+====  ======  ===============================================================
+Seed  Mutant  Change
+====  ======  ===============================================================
+1     12      ``dirty <= 1'b0`` stuck at 1 in ``u_config_cdc.dirty``
+1     19      test enable inverted at the framer's clock gate
+1     90      state constant bit 0 inverted at ``compute_in_reset`` in the
+              AHB slave, a branch that no run reaches
+1     95      constant bit 0 inverted at SETUP in the locator's
+              ``window_closed``
+1     96      ``accept`` stuck at 1 in the locator's ``in_length``
+1     103     first-set condition stuck at 1 for ``track_valid``
+2     11      ``reset_in_n`` stuck at 1 in the scan path of the reset
+              synchronizer
+2     16      ``fabric_running`` inverted in ``fabric_in_reset``
+2     24      ``fetch_valid[0]`` stuck at 1 in ``fetch_in_flight``
+2     90      ``replica_enable`` stuck at 1
+2     94      AHB term stuck at 1 in ``replica_read``
+2     99      value after ``IDLE, WRITE`` stuck at 1 in the AHB slave's
+              ``address``
+2     102     ``~head_last`` stuck at 0 in the framer's ``pop``
+2     105     read condition stuck at 1 in ``bank_read_next``
+3     2       ``queue_full`` stuck at 0 in the framer's ``announce``
+3     19      ``fabric_running`` stuck at 0 in ``fabric_in_reset``
+3     20      test enable stuck at 1 at the subtractor's clock gate
+3     26      ``!memory_write`` stuck at 1 in ``template_read``
+3     91      ``^position`` stuck at 1 in ``bank_read_next``
+3     103     case match stuck at 1 in the locator's ``subtract``
+3     107     state bit 1 inverted in the configuration handshake's
+              destination
+3     110     first-set condition stuck at 1 for ``track_valid``
+====  ======  ===============================================================
+
+Mutant 102 of seed 3 inverts ``commit`` as the load condition of the
+committed set, so the set follows the registers in every cycle without a
+commit. A copy takes the committed set when it starts, and a copy is owed
+only after a commit or a reset, so the mutant is seen only when a
+configuration write lands after a commit and before the copy that the
+commit owes has started. No
+case did that, and the mutant survived. The ahb run now commits the set of
+pulse A2 a second time while the first copy is in flight, which owes a
+second copy, and writes ``WIN_START`` (40) in the next transfer. The
+second copy starts after that write. With the mutant, A2 takes window
+start 40 instead of 120, and the ahb run fails at word 41 of packet 0.
+The draw of seed 3 caught 15 of 20 control mutants before this test.
 
 4 Not checked
 =============
@@ -222,9 +456,15 @@ The items below are not checked by any run.
   bit-exact, and the placed design uses one butterfly.
 * The four-state run starts from X, not from random state, and Icarus
   treats X optimistically in ``case`` and ``if`` statements.
+* The saturation count with ``BUTTERFLIES`` = 2, where two butterflies can
+  saturate in one cycle. The placed design uses one butterfly, and the
+  engine's unit bench does not check the count.
+* The saturation count under random pauses of ``m_axis_tready``. The
+  saturation run holds the output either always ready or low for one
+  stretch of 8,000 cycles.
 
-5 Tests written before the review changes
-==========================================
+5 Tests written before the RTL changes
+======================================
 
 The tests of review cases 17 to 19 were run on the frozen RTL before the
 RTL was changed, and failed there as given below, with packets counted
@@ -256,6 +496,22 @@ FIFO      200-cycle pause at a moved peak's     the pause adds to the release
 check     release: peak 16, 7 samples dropped   and the 16-entry FIFO fills
 ========  ====================================  ===============================
 
+The 1.1 bench and cases were also run on the 1.0 RTL, which leaves bits
+31:21 of record word 0 at zero and reads 0x5043_5001 from ``ID``. The runs
+failed there as given below, and workload, ddc, overrun and review passed.
+
+=============  ================================  ==========================
+Run            Failing check on the 1.0 RTL      Cause
+=============  ================================  ==========================
+saturation     record word 0 of the 10 pulses    no saturation count, for
+               with saturation, for example      example 0x000a0004
+               packet 1 (P1)                     against 0x05ea0004
+stream         record word 0 of packet 4 (S5)    count 1 missing
+surface        record word 0 of packet 10 (F11)  count 1 missing
+ahb, reset     read of ``ID``                    0x5043_5001 against
+runs                                             0x5043_5002
+=============  ================================  ==========================
+
 6 Known weaknesses
 ==================
 
@@ -272,3 +528,9 @@ check     release: peak 16, 7 samples dropped   and the 16-entry FIFO fills
 * Two bits, ``u_locator.square_i_high[23]`` and ``square_q_high[23]``, are
   not proved equal to the RTL by the sign-off's comparison; they rest on
   its random runs, as it notes.
+* The same-cycle pulses of the saturation run (C1, C2, A1 and B1) are
+  placed for the RTL's cycle timing through ``COINCIDENCE_OFFSET`` and
+  ``HOLD_BEFORE_WINDOW`` in the case generator. The bench passes whatever
+  the timing, so a change of the engine's or the subtractor's timing can
+  move the coincidences away unseen by the bench. The saturation check
+  then fails, and the constants must be set again from its figures.

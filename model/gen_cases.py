@@ -338,7 +338,7 @@ class Case:
                 f"mask 0x{detail['config']['ifft_mask']:02x}, window {surface['window_start']}+"
                 f"{surface['window_length']}, ")
         note += f"peak {surface['peak']} index {surface['index']}" if surface["found"] else "no surface"
-        note += ", saturated" if detail["saturated"] else ""
+        note += saturation_note(detail)
         self.pulses.append((name, len(samples), note))
         return words
 
@@ -429,6 +429,15 @@ class Case:
             lines.append(f"// pulse {name}: {count} samples, {note}")
         lines += [f"{word:016x}" for word in self.words]
         return "\n".join(lines) + "\n"
+
+
+def saturation_note(detail):
+    count = detail["saturations"]
+    if count == 0:
+        return ""
+    if count > model.SATURATION_HOLD:
+        return f", saturation count {model.SATURATION_HOLD} held from {count}"
+    return f", saturation count {count}"
 
 
 # ---------------------------------------------------------------------------
@@ -1082,6 +1091,12 @@ def case_ahb():
     # A pulse with memory traffic beside it, then a strobe in flight
     case.configure(ENABLE | SUBTRACT | HOLD_OFF, mask=0x03, window_start=120, window_offset=20,
                    window_width=64, thresholds=radar_a.thresholds)
+
+    # A second COMMIT while the first copy is in flight owes one more copy.
+    # The write behind it lands before that copy starts and must stay out of
+    # it, because the copy takes the committed set and not the registers.
+    case.write(ADDRESS_COMMIT, 1, posted=True)
+    case.write(ADDRESS_WIN_START, 40)
     case.ready(READY_RANDOM, percent=85)
     case.strobe()
     words = case.pulse(radar_a.echo(rng, 500, 80, radar_a.amplitude(10000, 0x03), clouds=5), "A2")
@@ -1449,6 +1464,280 @@ def case_review():
     return case
 
 
+# ---------------------------------------------------------------------------
+# Saturation count
+# ---------------------------------------------------------------------------
+
+# Every bin of the rotation replica is 1 + j, so each gate is (1 + j) times
+# its sample (halved by the mask). Every template word is -(1 + j), so a
+# corrected gate g becomes g + (1 + j) v, with v the peak value.
+ROTATION_REPLICA  = [model.pack(32767, 32767)] * model.POINTS
+NEGATION_TEMPLATE = [model.pack(-32768, -32768)] * model.POINTS
+
+# Samples for each kind of corrected gate with a peak value of 20000 and
+# mask 0x01: no saturation, I alone, Q alone, both
+CORRECTION_KINDS = (4000 + 0j, 16000 - 16000j, 16000 + 16000j, 30000 + 0j)
+PEAK_SAMPLE      = 20000 - 20000j
+
+# A run of samples that gives gates of 20000 + j0 at mask 0x00, so every
+# corrected gate over it saturates in I
+RUN_SAMPLE = 10000 - 10000j
+
+# Samples for each kind of corrected gate with a peak value of -20000 and
+# mask 0x00, below -32768: none, I alone, Q alone, both
+NEGATIVE_KINDS = (0j, -RUN_SAMPLE, -10000 - 10000j, -20000 + 0j)
+
+# Forward stage 0 of the block after the window's block saturates in
+# butterflies 64 to 127, which issue during the last third of the window
+# block's read-out. The peak sits at this gate of the window block, so the
+# 64 corrections fall in the same cycles. Both values were set from the
+# cycles that scripts/check_saturation.sh counts on the RTL: with 1,983
+# saturations before the window block's read-out, the count passes 2,046
+# in the middle of those cycles and steps from 2,046 to 2,048.
+COINCIDENCE_OFFSET = 120
+HOLD_BEFORE_WINDOW = 1983
+
+
+def full_scale(rng, count):
+    """Full-scale samples of random sign in I and Q."""
+    return rng.choice([32767.0, -32768.0], count) + 1j * rng.choice([32767.0, -32768.0], count)
+
+
+def saturate_stage0(signal, block, butterflies):
+    """Samples that saturate the given forward stage 0 butterflies of a block.
+
+    Butterfly n takes positions n and n + 128, and 32767 less -32768
+    halves to 32768.
+    """
+    first = model.BLOCK_NEW * block - model.BLOCK_OVERLAP
+    for n in butterflies:
+        signal[first + n] = 32767
+        signal[first + n + 128] = -32768
+
+
+def counted_pulse(target, candidates, blocks):
+    """The first candidate whose first blocks saturate exactly target times.
+
+    The blocks run through the rotation replica with mask 0x00.
+    """
+    known = {}
+    for samples in candidates:
+        words = quantize(samples)
+        count = 0
+        for block in range(blocks):
+            block_words = tuple(model.block_samples(words, block))
+            if block_words not in known:
+                known[block_words] = model.process_block_counted(list(block_words), ROTATION_REPLICA, 0)[1]
+            count += known[block_words]
+        if count == target:
+            return samples
+    raise AssertionError(f"no candidate saturates {target} times in {blocks} blocks")
+
+
+def saturation_places(samples, replica, mask):
+    """Saturated butterflies and product bins over the blocks of a pulse."""
+    butterflies = 0
+    bins = 0
+    for block in range((len(samples) + model.BLOCK_NEW - 1) // model.BLOCK_NEW):
+        passes = []
+        model.process_block_counted(model.block_samples(samples, block), replica, mask, passes=passes)
+        butterflies += sum(passes[:8]) + sum(passes[9:])
+        bins += passes[8]
+    return butterflies, bins
+
+
+def coincidence_pulse(rng, block, head):
+    """Samples whose window block is followed by a block that saturates in stage 0.
+
+    The window is [q - 1, q + 1] and every gate from q - 32 to q + 31 is
+    corrected with saturation. head holds samples placed before the window
+    block.
+    """
+    count = model.BLOCK_NEW * (block + 2)
+    signal = 20.0 * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+    signal[:len(head)] = head
+    peak = model.BLOCK_NEW * block + COINCIDENCE_OFFSET
+    signal[peak - 40:peak + 40] = RUN_SAMPLE
+    saturate_stage0(signal, block + 1, range(64, 128))
+    return signal, peak
+
+
+def case_saturation():
+    case = Case("saturation", "saturation count in the three places, at the hold, across pulses and a reset", 111)
+    rng = case.rng
+    replica = short_filter()
+    case.power_up()
+    case.load_replica(0, replica.words)
+    case.load_replica(1, ROTATION_REPLICA)
+    case.load_templates(NEGATION_TEMPLATE)
+    case.full_rate()
+    case.ready(READY_HIGH)
+    ctrl = ENABLE | SUBTRACT | HOLD_OFF
+    rotation = ctrl | REPLICA_SEL
+    limits = (0x7FFF, 0x7FFF, 0x7FFF)
+
+    def first(ctrl_value, mask, peak):
+        case.first_set(ctrl_value)
+        case.configure(ctrl_value, mask=mask, window_start=peak - 1, window_offset=0, window_width=3,
+                       thresholds=limits)
+        case.strobe()
+
+    def mark(text):
+        name, count, note = case.pulses[-1]
+        case.pulses[-1] = (name, count, f"{note}, {text}")
+
+    def counted(name, expected=None):
+        detail = case.model.last_detail
+        count = detail["saturations"]
+        if expected is not None:
+            assert count == expected, f"{name}: saturation count {count}, intended {expected}"
+        return detail
+
+    # No saturation
+    first(ctrl, 0x03, 60)
+    case.pulse(spikes(rng, 150, [(60, 6000 + 2000j), (61, 9000 - 3000j)]), "N1")
+    counted("N1", 0)
+
+    # One butterfly, one product bin and corrected gates of every kind
+    samples = np.full(384, 26000 - 26000j)
+    samples[:68] = 50.0
+    saturate_stage0(samples, 0, [69])
+    kinds = rng.integers(0, 4, 64)
+    samples[68:132] = [CORRECTION_KINDS[k] for k in kinds]
+    samples[100] = PEAK_SAMPLE
+    first(rotation, 0x01, 100)
+    samples = quantize(samples)
+    case.pulse(samples, "P1")
+    detail = counted("P1")
+    butterflies, bins = saturation_places(samples, ROTATION_REPLICA, 0x01)
+    assert butterflies > 0 and bins > 0 and detail["subtractor_count"] > 0, "P1 misses a place"
+    assert butterflies + bins + detail["subtractor_count"] == detail["saturations"]
+    mark(f"butterflies {butterflies}, product bins {bins}, corrected gates {detail['subtractor_count']}")
+
+    # Engine and subtractor in the same cycles
+    samples, peak = coincidence_pulse(rng, 1, [])
+    first(rotation, 0x00, peak)
+    case.pulse(quantize(samples), "C1")
+    detail = counted("C1")
+    assert detail["subtractor_count"] == 64 and detail["block_counts"][1] == 0
+    mark("engine and subtractor count in one cycle")
+
+    # Held at 2,047, then a pulse without saturation straight after it,
+    # whose window is placed past its end
+    samples = full_scale(rng, 1344)
+    first(rotation, 0x00, 1300)
+    case.pulse(quantize(samples), "H1")
+    detail = counted("H1")
+    assert detail["saturations"] > model.SATURATION_HOLD + 200, "H1 is not held"
+    case.strobe()
+    case.pulse(spikes(rng, 120, [(50, 3000 + 1000j)]), "N2")
+    counted("N2", 0)
+
+    # Exactly 2,047, with no correction. The count grows by about two for
+    # each full-scale sample, and the extra saturated butterflies of
+    # stage 0 fill the steps.
+    run = full_scale(rng, 1344)
+    quiet = 20.0 * (rng.standard_normal(1344) + 1j * rng.standard_normal(1344))
+
+    def heads(lengths, pulse):
+        for length in lengths:
+            for extra in range(4):
+                samples = pulse(run[:length])
+                saturate_stage0(samples, 6, range(extra))
+                yield samples
+
+    def quiet_tail(head):
+        samples = quiet.copy()
+        samples[:len(head)] = head
+        return samples
+
+    samples = counted_pulse(model.SATURATION_HOLD, heads(range(1000, 1024), quiet_tail), 7)
+    first(rotation, 0x00, 1300)
+    case.pulse(quantize(samples), "X1")
+    counted("X1", model.SATURATION_HOLD)
+
+    # The same cycles as C1, with the count reaching 2,047 inside them
+    def coincident(head):
+        return coincidence_pulse(np.random.default_rng(1112), 6, head)[0]
+
+    samples = counted_pulse(HOLD_BEFORE_WINDOW, heads(range(900, 1024), coincident), 7)
+    peak = model.BLOCK_NEW * 6 + COINCIDENCE_OFFSET
+    first(rotation, 0x00, peak)
+    case.pulse(quantize(samples), "C2")
+    detail = counted("C2")
+    assert detail["subtractor_count"] == 64 and detail["saturations"] > model.SATURATION_HOLD
+    mark("engine and subtractor count in one cycle at the hold")
+
+    # Back to back: the last corrected gate saturates just before the record,
+    # while the next pulse saturates in its first forward stage. The next
+    # pulse's window lies past its end, so it has no correction.
+    count = 2 * model.BLOCK_NEW
+    samples = 20.0 * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+    peak = count - 32
+    samples[peak - 40:] = RUN_SAMPLE
+    first(rotation, 0x00, peak)
+    case.pulse(quantize(samples), "A1")
+    detail = counted("A1")
+    assert detail["subtractor_count"] == 64
+    mark("subtractor counts in the cycles of the next pulse's engine")
+    samples = 20.0 * (rng.standard_normal(model.BLOCK_NEW) + 1j * rng.standard_normal(model.BLOCK_NEW))
+    saturate_stage0(samples, 0, range(64, 128))
+    case.strobe()
+    case.pulse(quantize(samples), "A2")
+    detail = counted("A2")
+    assert not detail["surface"]["found"]
+
+    # Output held low across two pulses: the second one's engine saturates
+    # while the first one's gates wait in the gate buffer, and the first
+    # one's corrections saturate below -32768 when the output runs again.
+    # The first window lies within 32 gates of the pulse start, so its
+    # decision needs no gate released to the output.
+    case.sync(outputs=True)
+    case.ready(READY_LOW)
+    count = 100
+    samples = 20.0 * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+    kinds = rng.permutation(np.arange(43) % 4)
+    kinds[11] = 1
+    samples[:43] = [NEGATIVE_KINDS[k] for k in kinds]
+    first(rotation, 0x00, 11)
+    case.pulse(quantize(samples), "B1")
+    detail = counted("B1")
+    assert detail["subtractor_count"] == np.count_nonzero(kinds != 0)
+    mark("the next pulse's engine counts before its last correction")
+    samples = 20.0 * (rng.standard_normal(model.BLOCK_NEW) + 1j * rng.standard_normal(model.BLOCK_NEW))
+    saturate_stage0(samples, 0, range(100, 128))
+    case.strobe()
+    case.pulse(quantize(samples), "B2")
+    counted("B2")
+    case.wait(8000)
+    case.ready(READY_HIGH)
+
+    # Compute reset in a pulse whose engine and subtractor have counted. Its
+    # first blocks leave before the reset as a run of gates.
+    case.sync(outputs=True)
+    samples = full_scale(rng, 960)
+    samples[:150] = 20.0
+    samples[60:140] = RUN_SAMPLE
+    first(rotation, 0x00, 100)
+    case.samples(quantize(samples))
+    case.emit(OP_EXPECT, 1 << 2, len(samples))
+    case.wait(6000)
+    case.reset(compute=True, length_ns=300)
+    case.sync(inputs=True)
+    case.sync(outputs=True, settled=True)
+    samples = 20.0 * (rng.standard_normal(384) + 1j * rng.standard_normal(384))
+    samples[60:140] = RUN_SAMPLE
+    saturate_stage0(samples, 1, range(70, 79))
+    case.strobe()
+    case.pulse(quantize(samples), "R1")
+    detail = counted("R1")
+    assert detail["config"]["first"] and detail["subtractor_count"] == 64
+
+    case.sync(outputs=True)
+    case.end()
+    return case
+
+
 CASES = {
     "workload":      case_workload,
     "ddc":           case_ddc,
@@ -1460,6 +1749,7 @@ CASES = {
     "reset_fabric":  case_reset_fabric,
     "reset_sweep":   case_reset_sweep,
     "review":        case_review,
+    "saturation":    case_saturation,
 }
 
 

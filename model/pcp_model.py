@@ -5,7 +5,9 @@
 
 Words are 32-bit unsigned integers with I in bits 15:0 and Q in bits 31:16.
 Every arithmetic function returns its result and a flag that is True when
-any sat16 saturated.
+any sat16 saturated. The functions ending in _counted return instead the
+number of butterflies, product bins or corrected gates in which any sat16
+saturated, which the record's saturation count adds up.
 
     from pcp_model import forward_transform, product_pass, inverse_transform
     trace = []
@@ -63,6 +65,12 @@ def sat16(value):
         limited = np.clip(value, SAT_MIN, SAT_MAX).astype(np.int64)
         return limited, bool(np.any(limited != value))
     limited = min(max(int(value), SAT_MIN), SAT_MAX)
+    return limited, limited != value
+
+
+def sat16_each(value):
+    """Limit to 16 bits; returns (value, saturated) with a flag for each element."""
+    limited = np.clip(value, SAT_MIN, SAT_MAX).astype(np.int64)
     return limited, limited != value
 
 
@@ -137,20 +145,34 @@ INVERSE_TWIDDLES = twiddle_table(inverse=True)
 # Butterfly
 # ---------------------------------------------------------------------------
 
-def complex_round(a_i, a_q, b_i, b_q):
-    """sat16(rne(a x b, 15)) for each part; returns (i, q, saturated)."""
+def complex_round_each(a_i, a_q, b_i, b_q):
+    """sat16(rne(a x b, 15)) for each part; returns (i, q, saturated) with a flag for each element."""
     product_i = a_i * b_i - a_q * b_q
     product_q = a_i * b_q + a_q * b_i
-    out_i, sat_i = sat16(rne(product_i, 15))
-    out_q, sat_q = sat16(rne(product_q, 15))
-    return out_i, out_q, sat_i or sat_q
+    out_i, sat_i = sat16_each(rne(product_i, 15))
+    out_q, sat_q = sat16_each(rne(product_q, 15))
+    return out_i, out_q, sat_i | sat_q
+
+
+def complex_round(a_i, a_q, b_i, b_q):
+    """sat16(rne(a x b, 15)) for each part; returns (i, q, saturated)."""
+    out_i, out_q, saturated = complex_round_each(a_i, a_q, b_i, b_q)
+    return out_i, out_q, bool(np.any(saturated))
 
 
 def butterfly(a_i, a_q, b_i, b_q, w_i, w_q, halve):
-    """One butterfly on (a, b) with twiddle W; returns (s_i, s_q, d_i, d_q, saturated).
+    """One butterfly on (a, b) with twiddle W; returns (s_i, s_q, d_i, d_q, saturated)."""
+    s_i, s_q, d_i, d_q, saturated = butterfly_each(a_i, a_q, b_i, b_q, w_i, w_q, halve)
+    return s_i, s_q, d_i, d_q, bool(np.any(saturated))
 
-    The halved difference of 32767 and -32768 rounds to +32768, so halving
-    is followed by sat16 as well and can saturate.
+
+def butterfly_each(a_i, a_q, b_i, b_q, w_i, w_q, halve):
+    """Butterflies on (a, b) with twiddles W; returns (s_i, s_q, d_i, d_q, saturated).
+
+    The flag is given for each butterfly, and a butterfly is flagged once
+    however many of its sat16 steps saturate. The halved difference of 32767
+    and -32768 rounds to +32768, so halving is followed by sat16 as well and
+    can saturate.
     """
     sum_i = a_i + b_i
     sum_q = a_q + b_q
@@ -163,24 +185,25 @@ def butterfly(a_i, a_q, b_i, b_q, w_i, w_q, halve):
         difference_i = rne(difference_i, 1)
         difference_q = rne(difference_q, 1)
 
-    sum_i, flag_0 = sat16(sum_i)
-    sum_q, flag_1 = sat16(sum_q)
-    difference_i, flag_2 = sat16(difference_i)
-    difference_q, flag_3 = sat16(difference_q)
+    sum_i, flag_0 = sat16_each(sum_i)
+    sum_q, flag_1 = sat16_each(sum_q)
+    difference_i, flag_2 = sat16_each(difference_i)
+    difference_q, flag_3 = sat16_each(difference_q)
 
-    out_i, out_q, flag_4 = complex_round(difference_i, difference_q, w_i, w_q)
-    saturated = flag_0 or flag_1 or flag_2 or flag_3 or flag_4
+    out_i, out_q, flag_4 = complex_round_each(difference_i, difference_q, w_i, w_q)
+    saturated = flag_0 | flag_1 | flag_2 | flag_3 | flag_4
     return sum_i, sum_q, out_i, out_q, saturated
 
 
 def _stage(data_i, data_q, span, twiddle_index, twiddles, halve):
+    """One stage; returns (i, q, saturated butterflies)."""
     n = np.arange(POINTS // 2)
     top = (n // span) * 2 * span + (n % span)
     bottom = top + span
     w_i = twiddles[0][twiddle_index]
     w_q = twiddles[1][twiddle_index]
 
-    s_i, s_q, d_i, d_q, saturated = butterfly(
+    s_i, s_q, d_i, d_q, saturated = butterfly_each(
         data_i[top], data_q[top], data_i[bottom], data_q[bottom], w_i, w_q, halve)
 
     out_i = data_i.copy()
@@ -189,7 +212,7 @@ def _stage(data_i, data_q, span, twiddle_index, twiddles, halve):
     out_q[top] = s_q
     out_i[bottom] = d_i
     out_q[bottom] = d_q
-    return out_i, out_q, saturated
+    return out_i, out_q, int(np.count_nonzero(saturated))
 
 
 def _forward_schedule():
@@ -225,66 +248,97 @@ def _check_block(words):
 # Transforms and product
 # ---------------------------------------------------------------------------
 
-def forward_transform(words, trace=None):
-    """Forward transform of 256 words; returns (bit-reversed spectrum, saturated).
+def forward_transform_counted(words, trace=None, stages=None):
+    """Forward transform of 256 words; returns (bit-reversed spectrum, saturated butterflies).
 
     When trace is a list, the words after each of the eight stages are
-    appended to it.
+    appended to it, and when stages is a list, the count of each stage.
     """
     data_i, data_q = _check_block(words)
-    saturated = False
+    count = 0
 
     for span, twiddle_index in FORWARD_SCHEDULE:
-        data_i, data_q, flag = _stage(data_i, data_q, span, twiddle_index,
-                                      FORWARD_TWIDDLES, True)
-        saturated = saturated or flag
+        data_i, data_q, stage_count = _stage(data_i, data_q, span, twiddle_index,
+                                             FORWARD_TWIDDLES, True)
+        count += stage_count
         if trace is not None:
             trace.append(word_list(data_i, data_q))
+        if stages is not None:
+            stages.append(stage_count)
 
-    return word_list(data_i, data_q), saturated
+    return word_list(data_i, data_q), count
 
 
-def product_pass(words, replica, trace=None):
-    """Product of a bit-reversed spectrum with a replica in natural bin order."""
+def product_pass_counted(words, replica, trace=None):
+    """Product of a bit-reversed spectrum with a replica; returns (words, saturated bins)."""
     data_i, data_q = _check_block(words)
     replica_i, replica_q = _check_block(replica)
-    out_i, out_q, saturated = complex_round(
+    out_i, out_q, saturated = complex_round_each(
         data_i, data_q, replica_i[BITREV8], replica_q[BITREV8])
     result = word_list(out_i, out_q)
     if trace is not None:
         trace.append(result)
-    return result, saturated
+    return result, int(np.count_nonzero(saturated))
 
 
-def inverse_transform(words, mask, trace=None):
-    """Inverse transform of a bit-reversed spectrum; returns (natural-order words, saturated).
+def inverse_transform_counted(words, mask, trace=None, stages=None):
+    """Inverse transform of a bit-reversed spectrum; returns (natural-order words, saturated butterflies).
 
     Stage s halves when bit s of mask is 1.
     """
     data_i, data_q = _check_block(words)
-    saturated = False
+    count = 0
 
     for stage, (span, twiddle_index) in enumerate(INVERSE_SCHEDULE):
         halve = bool((mask >> stage) & 1)
-        data_i, data_q, flag = _stage(data_i, data_q, span, twiddle_index,
-                                      INVERSE_TWIDDLES, halve)
-        saturated = saturated or flag
+        data_i, data_q, stage_count = _stage(data_i, data_q, span, twiddle_index,
+                                             INVERSE_TWIDDLES, halve)
+        count += stage_count
         if trace is not None:
             trace.append(word_list(data_i, data_q))
+        if stages is not None:
+            stages.append(stage_count)
 
-    return word_list(data_i, data_q), saturated
+    return word_list(data_i, data_q), count
+
+
+def process_block_counted(words, replica, mask, trace=None, passes=None):
+    """Forward transform, product and inverse of one block; returns (words, saturation count).
+
+    The trace receives 17 entries: eight forward stages, the product pass and
+    eight inverse stages. When passes is a list, it receives the count of
+    each of the 17 passes in the same order.
+    """
+    spectrum, count_forward = forward_transform_counted(words, trace, passes)
+    product, count_product = product_pass_counted(spectrum, replica, trace)
+    if passes is not None:
+        passes.append(count_product)
+    result, count_inverse = inverse_transform_counted(product, mask, trace, passes)
+    return result, count_forward + count_product + count_inverse
+
+
+def forward_transform(words, trace=None):
+    """Forward transform of 256 words; returns (bit-reversed spectrum, saturated)."""
+    result, count = forward_transform_counted(words, trace)
+    return result, count > 0
+
+
+def product_pass(words, replica, trace=None):
+    """Product of a bit-reversed spectrum with a replica in natural bin order."""
+    result, count = product_pass_counted(words, replica, trace)
+    return result, count > 0
+
+
+def inverse_transform(words, mask, trace=None):
+    """Inverse transform of a bit-reversed spectrum; returns (natural-order words, saturated)."""
+    result, count = inverse_transform_counted(words, mask, trace)
+    return result, count > 0
 
 
 def process_block(words, replica, mask, trace=None):
-    """Forward transform, product and inverse of one block; returns (words, saturated).
-
-    The trace receives 17 entries: eight forward stages, the product pass and
-    eight inverse stages.
-    """
-    spectrum, flag_forward = forward_transform(words, trace)
-    product, flag_product = product_pass(spectrum, replica, trace)
-    result, flag_inverse = inverse_transform(product, mask, trace)
-    return result, flag_forward or flag_product or flag_inverse
+    """Forward transform, product and inverse of one block; returns (words, saturated)."""
+    result, count = process_block_counted(words, replica, mask, trace)
+    return result, count > 0
 
 
 # ---------------------------------------------------------------------------
@@ -341,11 +395,14 @@ def locate(gates, window_start, window_width, thresholds):
     return result
 
 
-def subtract(gates, peak, index, templates):
-    """Corrected copy of the gates around the peak; returns (gates, saturated)."""
+def subtract_counted(gates, peak, index, templates):
+    """Corrected copy of the gates around the peak; returns (gates, saturated gates).
+
+    A gate counts once when either of I and Q saturates.
+    """
     corrected = list(gates)
     value_i, value_q = unpack(gates[peak])
-    saturated = False
+    count = 0
 
     first = max(0, peak - CORRECTED_BEFORE)
     last = min(len(gates) - 1, peak + CORRECTED_AFTER)
@@ -356,17 +413,23 @@ def subtract(gates, peak, index, templates):
         gate_i, gate_q = unpack(gates[gate])
         out_i, flag_i = sat16(gate_i - clutter_i)
         out_q, flag_q = sat16(gate_q - clutter_q)
-        saturated = saturated or flag_i or flag_q
+        count += int(flag_i or flag_q)
         corrected[gate] = pack(out_i, out_q)
 
-    return corrected, saturated
+    return corrected, count
+
+
+def subtract(gates, peak, index, templates):
+    """Corrected copy of the gates around the peak; returns (gates, saturated)."""
+    corrected, count = subtract_counted(gates, peak, index, templates)
+    return corrected, count > 0
 
 
 # ---------------------------------------------------------------------------
 # Register map
 # ---------------------------------------------------------------------------
 
-ID_VALUE = 0x5043_5001
+ID_VALUE = 0x5043_5002
 
 ADDRESS_ID         = 0x000
 ADDRESS_CTRL       = 0x004
@@ -408,6 +471,8 @@ RECORD_OVERRUN        = 1 << 17
 RECORD_INPUT_OVERFLOW = 1 << 18
 RECORD_SATURATION     = 1 << 19
 RECORD_RESET          = 1 << 20
+RECORD_COUNT_SHIFT    = 21
+SATURATION_HOLD       = 2047
 
 
 def block_samples(samples, block):
@@ -544,14 +609,15 @@ class HarlechPcp:
         # Transforms
         replica = self.replica[config["replica_select"]]
         gates = []
-        saturated = False
+        block_counts = []
         for block in range((count + BLOCK_NEW - 1) // BLOCK_NEW):
             block_words = block_samples(samples, block)
             passes = [] if trace is not None else None
-            result, flag = process_block(block_words, replica, config["ifft_mask"], passes)
+            result, block_count = process_block_counted(block_words, replica, config["ifft_mask"],
+                                                        passes)
             if trace is not None:
                 trace.append([block_words] + passes)
-            saturated = saturated or flag
+            block_counts.append(block_count)
             gates.extend(result[BLOCK_OVERLAP:])
         gates = gates[:count]
 
@@ -565,9 +631,12 @@ class HarlechPcp:
 
         # Subtraction
         corrected = gates
+        subtractor_count = 0
         if surface["found"] and config["subtract"]:
-            corrected, flag = subtract(gates, surface["peak"], surface["index"], self.template)
-            saturated = saturated or flag
+            corrected, subtractor_count = subtract_counted(gates, surface["peak"], surface["index"],
+                                                           self.template)
+        saturations = sum(block_counts) + subtractor_count
+        saturated = saturations > 0
 
         # Record
         flags = 0
@@ -577,6 +646,7 @@ class HarlechPcp:
             flags |= RECORD_INPUT_OVERFLOW
         if saturated:
             flags |= RECORD_SATURATION
+        flags |= min(saturations, SATURATION_HOLD) << RECORD_COUNT_SHIFT
         record = [
             config["pulse_number"] | flags,
             surface["peak"] | (surface["index"] << 16),
@@ -586,7 +656,8 @@ class HarlechPcp:
         ]
 
         self.last_detail = {"config": config, "uncorrected": gates, "surface": surface,
-                            "saturated": saturated}
+                            "saturated": saturated, "saturations": saturations,
+                            "block_counts": block_counts, "subtractor_count": subtractor_count}
 
         words = [(gate, 0, 0) for gate in corrected]
         words += [(word, 1, 0) for word in record[:-1]]
@@ -618,14 +689,18 @@ def main(arguments):
     block = read_hex(options.block)
     replica = read_hex(options.replica) if options.replica else [0x0000_7FFF] * POINTS
     trace = []
-    _, saturated = process_block(block, replica, options.mask, trace)
+    passes = []
+    _, saturations = process_block_counted(block, replica, options.mask, trace, passes)
 
     names = [f"forward{s}" for s in range(STAGES)] + ["product"]
     names += [f"inverse{s}" for s in range(STAGES)]
     for name, words in zip(names, trace):
         for position, word in enumerate(words):
             print(f"{name:<9} {position:3d} {word:08x}")
-    print(f"saturated {int(saturated)}")
+    for name, pass_count in zip(names, passes):
+        print(f"saturations {name:<9} {pass_count}")
+    print(f"saturated {int(saturations > 0)}")
+    print(f"saturations {saturations}")
     return 0
 
 

@@ -54,7 +54,7 @@ module pcp_ahb_slave
   localparam logic [7:0]  INDEX_STATUS     = 8'd9;
   localparam logic [7:0]  INDEX_COMMIT     = 8'd10;
 
-  localparam logic [31:0] ID_VALUE         = 32'h5043_5001;
+  localparam logic [31:0] ID_VALUE         = 32'h5043_5002;
   localparam logic [2:0]  SIZE_WORD        = 3'b010;
 
   typedef enum logic [2:0] {

@@ -42,6 +42,7 @@ module pcp_engine
   output pulse_config_t gate_config,
   output logic          gate_overflow,
   output logic          gate_saturation,
+  output logic [10:0]   gate_saturation_count,
 
   input  logic          replica_request,
   input  logic          memory_write,
@@ -124,6 +125,7 @@ module pcp_engine
   logic          work_last;
   logic          work_overflow;
   logic          pulse_saturation;
+  logic [10:0]   pulse_saturation_count;
 
   logic          readout_active;
   logic          readout_issue_done;
@@ -133,6 +135,7 @@ module pcp_engine
   logic          readout_last;
   logic          readout_overflow;
   logic          readout_saturation;
+  logic [10:0]   readout_saturation_count;
 
   logic [DEPTH-1:0] stage_valid;
   logic             transfer;
@@ -758,6 +761,40 @@ module pcp_engine
   assign saturation_exit = |unit_saturated;
 
   // ---------------------------------------------------------------------------
+  // Saturation count
+  // ---------------------------------------------------------------------------
+
+  // The butterfly flags settle late in the write stage, so they are
+  // registered first and counted one cycle later. A block's last butterfly
+  // leaves the pipeline in the cycle before its transfer, so the read-out
+  // copy takes the count with the waiting flags. The count clears only on a
+  // first block, which is taken after the pipeline has drained.
+  logic [BUTTERFLIES-1:0] saturation_pending;
+  logic [11:0]            saturation_sum;
+  logic [10:0]            saturation_count_next;
+
+  always_comb begin
+    saturation_sum = 12'(pulse_saturation_count);
+    for (int u = 0; u < BUTTERFLIES; u++)
+      saturation_sum = saturation_sum + 12'(saturation_pending[u]);
+  end
+
+  assign saturation_count_next = saturation_sum[11] ? 11'h7ff : saturation_sum[10:0];
+
+  always_ff @(posedge engine_clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      saturation_pending     <= '0;
+      pulse_saturation_count <= 11'd0;
+    end else begin
+      saturation_pending <= unit_saturated;
+      if (block_take & block_first)
+        pulse_saturation_count <= 11'd0;
+      else
+        pulse_saturation_count <= saturation_count_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Write issue
   // ---------------------------------------------------------------------------
 
@@ -839,6 +876,13 @@ module pcp_engine
     end
   end
 
+  always_ff @(posedge engine_clk or negedge rst_sync_n) begin
+    if (!rst_sync_n)
+      readout_saturation_count <= 11'd0;
+    else if (transfer)
+      readout_saturation_count <= saturation_count_next;
+  end
+
   // ---------------------------------------------------------------------------
   // Gate queue
   // ---------------------------------------------------------------------------
@@ -890,13 +934,14 @@ module pcp_engine
     release_pulse <= readout_pulse;
   end
 
-  assign gate_valid      = (queue_count != 3'd0);
-  assign gate_data       = queue_data[queue_read];
-  assign gate_first      = queue_first[queue_read];
-  assign gate_last       = queue_last[queue_read];
-  assign gate_config     = readout_config;
-  assign gate_overflow   = readout_overflow;
-  assign gate_saturation = readout_saturation;
+  assign gate_valid            = (queue_count != 3'd0);
+  assign gate_data             = queue_data[queue_read];
+  assign gate_first            = queue_first[queue_read];
+  assign gate_last             = queue_last[queue_read];
+  assign gate_config           = readout_config;
+  assign gate_overflow         = readout_overflow;
+  assign gate_saturation       = readout_saturation;
+  assign gate_saturation_count = readout_saturation_count;
 
   // ---------------------------------------------------------------------------
   // Clock enable

@@ -21,6 +21,7 @@ module pcp_locator
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic          gate_overflow,
   input  logic          gate_saturation,
+  input  logic [10:0]   gate_saturation_count,
 
   // Gate buffer write port
   output logic          buffer_clock,
@@ -48,7 +49,8 @@ module pcp_locator
   output logic [7:0]    window_length,
   output logic [15:0]   pulse_number,
   output logic          pulse_overflow,
-  output logic          pulse_saturation
+  output logic          pulse_saturation,
+  output logic [10:0]   pulse_saturation_count
 );
 
   localparam logic [7:0]  WINDOW_LIMIT     = 8'd128;
@@ -304,6 +306,17 @@ module pcp_locator
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Saturation count of the pulse, taken with its flag
+  always_ff @(posedge locator_clock or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      pulse_saturation_count <= 11'd0;
+    end else if (state == SETUP) begin
+      pulse_saturation_count <= 11'd0;
+    end else if ((state == RUN) && accept && gate_last) begin
+      pulse_saturation_count <= gate_saturation_count;
     end
   end
 

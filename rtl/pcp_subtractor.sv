@@ -34,6 +34,7 @@ module pcp_subtractor (
   input  logic [15:0] pulse_number,
   input  logic        pulse_overflow,
   input  logic        pulse_saturation,
+  input  logic [10:0] pulse_saturation_count,
   input  logic [15:0] strobe_count,
 
   // Template memory requests
@@ -135,6 +136,10 @@ module pcp_subtractor (
   logic               saturated_q;
   logic               gate_saturated;
   logic               subtractor_saturated;
+  logic               saturation_pending;
+  logic [6:0]         subtractor_saturation_count;
+  logic [11:0]        saturation_total;
+  logic [10:0]        record_saturation_count;
 
   logic [31:0]        record_word;
   entry_t             landing;
@@ -428,13 +433,37 @@ module pcp_subtractor (
     end
   end
 
+  // A saturated gate is registered first and counted one cycle later, which
+  // keeps the adder off the subtraction path. At most 64 gates of a pulse
+  // are corrected, so seven bits never wrap.
+  always_ff @(posedge subtractor_clock or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      saturation_pending          <= 1'b0;
+      subtractor_saturation_count <= 7'd0;
+    end else begin
+      saturation_pending <= gate_saturated;
+      if (slot_valid[5] && slot_record[5] && (slot_word[5] == 3'd0)) begin
+        subtractor_saturation_count <= 7'd0;
+      end else if (saturation_pending) begin
+        subtractor_saturation_count <= subtractor_saturation_count + 7'd1;
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Record
   // ---------------------------------------------------------------------------
 
+  // The last corrected gate can land in the cycle before record word 0, and
+  // its saturation is then still pending, so the pending flag enters the sum.
+  assign saturation_total        = 12'(pulse_saturation_count)
+                                 + 12'(subtractor_saturation_count)
+                                 + 12'(saturation_pending);
+  assign record_saturation_count = saturation_total[11] ? 11'h7FF : saturation_total[10:0];
+
   always_comb begin
     case (slot_word[5])
-      3'd0:    record_word = {11'd0, 1'b0, pulse_saturation | subtractor_saturated, pulse_overflow, 1'b0, !surface_found, pulse_number};
+      3'd0:    record_word = {record_saturation_count, 1'b0, pulse_saturation | subtractor_saturated, pulse_overflow, 1'b0, !surface_found, pulse_number};
       3'd1:    record_word = surface_found ? {14'd0, offset_index, peak_gate} : 32'd0;
       3'd2:    record_word = surface_found ? peak_value : 32'd0;
       3'd3:    record_word = surface_found ? peak_power : 32'd0;

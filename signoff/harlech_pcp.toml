@@ -70,6 +70,23 @@ mode     = "func"
 committed = "signoff/harlech_pcp.sources.toml"
 built     = "build/flow/reports/power_sources.toml"
 
+# The top swaps the macro without change, so every pin keeps the name,
+# layer, shape and position of release 1.1. The committed list was written
+# by flow/pin_list.tcl from the routed database of release 1.1.
+[[rebuilt]]
+committed = "signoff/harlech_pcp.pins.txt"
+built     = "build/flow/reports/pins.txt"
+
+# ---------------------------------------------------------------------------
+# Goals of release 1.2
+# ---------------------------------------------------------------------------
+
+# Release 1.1 drew 63.6 mW on the workload, three quarters of it in the
+# clock tree and the flip-flops' clock pins
+[[goal]]
+figure = "power_mw"
+max    = 50.0
+
 # ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------

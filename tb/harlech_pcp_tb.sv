@@ -48,7 +48,7 @@ module harlech_pcp_tb;
   localparam logic [11:0] MEMORY_BASE       = 12'h400;
   localparam logic [11:0] TEMPLATE_FIRST    = 12'h400;
   localparam logic [11:0] REPLICA_FIRST     = 12'h800;
-  localparam logic [31:0] ID_VALUE          = 32'h5043_5001;
+  localparam logic [31:0] ID_VALUE          = 32'h5043_5002;
   localparam logic [31:0] RESET_RECORD      = 32'h0010_0000;
 
   localparam int  CTRL_HOLD_OFF        = 3;
@@ -1746,9 +1746,10 @@ module harlech_pcp_tb;
   // -------------------------------------------------------------------------
 
   logic [63:0] case_words [CASE_WORDS];
-  string       test_name  = "workload";
-  int          seed       = 1;
-  real         timeout_us = 12000.0;
+  string       test_name   = "workload";
+  string       case_folder = "tests/cases/";
+  int          seed        = 1;
+  real         timeout_us  = 12000.0;
 
   initial begin : watchdog
     real limit;
@@ -1770,6 +1771,7 @@ module harlech_pcp_tb;
     ahb_result_t result;
 
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("hclk_period_ns=%f", hclk_period_ns));
@@ -1779,7 +1781,9 @@ module harlech_pcp_tb;
     void'($value$plusargs("failure_limit=%d", failure_limit));
     void'($urandom(seed));
 
-    path = {"tests/cases/", test_name, ".hex"};
+    if (case_folder.len() > 0 && case_folder.getc(case_folder.len() - 1) != "/")
+      case_folder = {case_folder, "/"};
+    path = {case_folder, test_name, ".hex"};
     for (int i = 0; i < CASE_WORDS; i++)
       case_words[i] = {4'hF, 60'd0};
     $readmemh(path, case_words);

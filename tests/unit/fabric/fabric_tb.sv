@@ -475,6 +475,8 @@ module fabric_tb;
   localparam logic [11:0] ADDRESS_STATUS     = 12'h024;
   localparam logic [11:0] ADDRESS_COMMIT     = 12'h028;
 
+  localparam logic [31:0] ID_VALUE           = 32'h5043_5002;
+
   logic [11:0] register_address [9] = '{ADDRESS_CTRL, ADDRESS_IFFT_MASK, ADDRESS_WIN_START,
                                         ADDRESS_WIN_OFFSET, ADDRESS_WIN_WIDTH, ADDRESS_THRESHOLD0,
                                         ADDRESS_THRESHOLD1, ADDRESS_THRESHOLD2, ADDRESS_STATUS};
@@ -487,7 +489,7 @@ module fabric_tb;
 
     // Identity and wait states
     read_word(ADDRESS_ID, response);
-    check(response.data == 32'h5043_5001 && !response.error, "ID value");
+    check(response.data == ID_VALUE && !response.error, "ID value");
     check(response.waits == 1, $sformatf("register read has one wait state, saw %0d", response.waits));
     write_word(ADDRESS_CTRL, 32'h0, response);
     check(response.waits == 0 && !response.error, "register write has no wait state");
@@ -503,7 +505,7 @@ module fabric_tb;
 
     // ID ignores writes, COMMIT reads zero, free space reads zero
     write_ok(ADDRESS_ID, 32'h0);
-    read_expect(ADDRESS_ID, 32'h5043_5001, "ID after write");
+    read_expect(ADDRESS_ID, ID_VALUE, "ID after write");
     write_word(ADDRESS_COMMIT, 32'hFFFF_FFFF, response);
     check(response.waits == 0 && !response.error, "COMMIT write has no wait state");
     read_expect(ADDRESS_COMMIT, 32'h0, "COMMIT reads zero");
@@ -1099,7 +1101,7 @@ module fabric_tb;
     #0.5;
     hresetn = 1'b1;
     #0.5;
-    read_expect(ADDRESS_ID, 32'h5043_5001, "register read in the first cycle after hresetn");
+    read_expect(ADDRESS_ID, ID_VALUE, "register read in the first cycle after hresetn");
 
     // Memory window right after hresetn
     hresetn = 1'b0;

@@ -21,4 +21,4 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   tests/unit/fabric/top_memory_tb.sv > "$build/build.log" 2>&1
 
 "$build/top_memory_tb" +verilator+seed+1 | tee "$build/run.log"
-tail -n 1 "$build/run.log" | grep -q "TOP MEMORY PASS"
+grep -v "^- " "$build/run.log" | tail -n 1 | grep -qx "TOP MEMORY PASS"

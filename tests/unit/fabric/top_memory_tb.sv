@@ -161,7 +161,7 @@ module top_memory_tb;
     hresetn = 1'b1;
     #0.5;
 
-    read_expect(12'h000, 32'h5043_5001);
+    read_expect(12'h000, 32'h5043_5002);
     write_ok(12'h008, 32'h0000_00F0);
     read_expect(12'h008, 32'h0000_00F0);
     check(scan_out == 8'h00, "scan outputs low before insertion");

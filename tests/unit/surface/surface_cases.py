@@ -36,7 +36,7 @@ FLAG_RESET       = 1 << 8
 FLAG_MEMORY      = 1 << 9
 
 NONE = 0xFFFF_FFFF
-HEADER_WORDS = 12
+HEADER_WORDS = 13
 
 
 def complex_word(i, q):
@@ -64,7 +64,7 @@ def echo(gates, centre, amplitude, width, generator, phase=None):
 class Pulse:
     def __init__(self, gates, first=False, subtract=True, window_start=0, window_offset=0,
                  window_width=64, thresholds=(0xE000, 0x0000, 0x2000), ready=READY_ALWAYS,
-                 gaps=False, measure=False, memory=False, overflow=False, saturation=False,
+                 gaps=False, measure=False, memory=False, overflow=False, saturation=0,
                  strobe_offset=0, reset_after=False):
         self.gates = [int(g) & 0xFFFF_FFFF for g in gates]
         self.first = first
@@ -78,9 +78,23 @@ class Pulse:
         self.measure = measure
         self.memory = memory
         self.overflow = overflow
-        self.saturation = saturation
+        self.saturation = min(int(saturation), model.SATURATION_HOLD)
         self.strobe_offset = strobe_offset
         self.reset_after = reset_after
+
+
+def last_gate_saturates(pulse, templates):
+    """True when the last gate of a first pulse is corrected and saturates."""
+    surface = model.locate(pulse.gates, pulse.window_start, pulse.window_width, pulse.thresholds)
+    if not (surface["found"] and pulse.subtract):
+        return False
+    if surface["peak"] + model.CORRECTED_AFTER < len(pulse.gates) - 1:
+        return False
+    _, with_last = model.subtract_counted(pulse.gates, surface["peak"], surface["index"],
+                                          templates)
+    _, without_last = model.subtract_counted(pulse.gates[:-1], surface["peak"],
+                                             surface["index"], templates)
+    return with_last > without_last
 
 
 # ---------------------------------------------------------------------------
@@ -110,7 +124,7 @@ def make_templates(generator):
 # Directed and random pulses
 # ---------------------------------------------------------------------------
 
-def directed_pulses(generator):
+def directed_pulses(generator, templates):
     pulses = []
 
     def surface(count, centre, amplitude=12000, width=3, level=300):
@@ -181,10 +195,30 @@ def directed_pulses(generator):
     # Saturation in the subtraction and flags carried by the gate stream
     gates = noise(generator, 150, 20000)
     gates[70] = complex_word(32767, -32768)
-    pulses.append(Pulse(gates, first=True, window_start=60, window_width=20, saturation=False,
+    pulses.append(Pulse(gates, first=True, window_start=60, window_width=20, saturation=0,
                         ready=READY_RANDOM))
     pulses.append(Pulse(surface(150, 70), first=True, window_start=60, window_width=20,
-                        overflow=True, saturation=True))
+                        overflow=True, saturation=1))
+
+    # Engine count near the hold value, then added to by the subtraction
+    gates = noise(generator, 150, 20000)
+    gates[70] = complex_word(32767, -32768)
+    pulses.append(Pulse(gates, first=True, window_start=60, window_width=20,
+                        saturation=model.SATURATION_HOLD - 3))
+    pulses.append(Pulse(list(gates), first=True, window_start=60, window_width=20,
+                        saturation=model.SATURATION_HOLD))
+
+    # The last gate of the pulse is corrected and saturates, so its count is
+    # still pending in the subtractor when record word 0 is formed
+    for ready, saturation in ((READY_ALWAYS, 0), (READY_ALWAYS, 5), (READY_RANDOM, 0)):
+        gates = noise(generator, 100, 100)
+        gates[80] = complex_word(20000, 0)
+        gates[99] = complex_word(32767, 32767)
+        pulse = Pulse(gates, first=True, window_start=60, window_width=30, ready=ready,
+                      saturation=saturation)
+        if not last_gate_saturates(pulse, templates):
+            raise RuntimeError("last gate of the pending-saturation pulse does not saturate")
+        pulses.append(pulse)
 
     # Threshold boundaries: D x 2^15 equal to T x P(q) for every threshold
     gates = noise(generator, 100, 10)
@@ -262,7 +296,9 @@ def random_pulses(generator, count):
                             gaps=generator.random() < 0.5,
                             memory=generator.random() < 0.5,
                             overflow=generator.random() < 0.1,
-                            saturation=generator.random() < 0.1,
+                            saturation=(generator.choice([1, 2, 100, model.SATURATION_HOLD,
+                                                          generator.randrange(1, 2048)])
+                                        if generator.random() < 0.1 else 0),
                             strobe_offset=1 if generator.random() < 0.1 else 0))
     return pulses
 
@@ -300,7 +336,8 @@ def expected_words(pulses, templates):
             # Only the first half of the pulse is sent before the reset
             sent = pulse.gates[:count // 2]
             stimulus += [len(sent), number, flags, pulse.window_start, pulse.window_offset,
-                         pulse.window_width, *pulse.thresholds, number, NONE, NONE]
+                         pulse.window_width, *pulse.thresholds, number, NONE, NONE,
+                         pulse.saturation]
             stimulus += sent
             expected.append((model.RECORD_RESET, 1, 1))
             last_peak = None
@@ -309,13 +346,12 @@ def expected_words(pulses, templates):
         surface = model.locate(pulse.gates, window_start, pulse.window_width,
                                pulse.thresholds)
         corrected = pulse.gates
-        saturated = pulse.saturation
+        saturations = pulse.saturation
         last_peak = surface["peak"] if surface["found"] else None
-        if surface["found"]:
-            if pulse.subtract:
-                corrected, flag = model.subtract(pulse.gates, surface["peak"],
-                                                 surface["index"], templates)
-                saturated = saturated or flag
+        if surface["found"] and pulse.subtract:
+            corrected, corrected_saturations = model.subtract_counted(
+                pulse.gates, surface["peak"], surface["index"], templates)
+            saturations += corrected_saturations
 
         strobe_count = (number + pulse.strobe_offset) & 0xFFFF
         flags_word = number & 0xFFFF
@@ -325,8 +361,9 @@ def expected_words(pulses, templates):
             flags_word |= model.RECORD_OVERRUN
         if pulse.overflow:
             flags_word |= model.RECORD_INPUT_OVERFLOW
-        if saturated:
+        if saturations:
             flags_word |= model.RECORD_SATURATION
+        flags_word |= min(saturations, model.SATURATION_HOLD) << model.RECORD_COUNT_SHIFT
         record = [flags_word,
                   surface["peak"] | (surface["index"] << 16),
                   surface["peak_value"],
@@ -343,7 +380,7 @@ def expected_words(pulses, templates):
 
         stimulus += [count, number, flags, pulse.window_start, pulse.window_offset,
                      pulse.window_width, *pulse.thresholds, strobe_count,
-                     last_window_gate, first_corrected]
+                     last_window_gate, first_corrected, pulse.saturation]
         stimulus += pulse.gates
         expected += [(word, 0, 0) for word in corrected]
         expected += [(word, 1, 0) for word in record[:-1]]
@@ -369,7 +406,7 @@ def main(arguments):
 
     generator = random.Random(options.seed)
     templates = make_templates(generator)
-    pulses = directed_pulses(generator) + random_pulses(generator, options.random)
+    pulses = directed_pulses(generator, templates) + random_pulses(generator, options.random)
     stimulus, expected = expected_words(pulses, templates)
 
     os.makedirs(options.output, exist_ok=True)

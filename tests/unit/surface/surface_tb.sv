@@ -9,7 +9,7 @@ module surface_tb;
   import pcp_pkg::*;
 
   localparam real         HALF_PERIOD     = 3.65;
-  localparam int          HEADER_WORDS    = 12;
+  localparam int          HEADER_WORDS    = 13;
   localparam int          STIMULUS_LIMIT  = 1 << 18;
   localparam int          EXPECTED_LIMIT  = 1 << 18;
   localparam int          LATENCY_BOUND   = 13;
@@ -41,6 +41,7 @@ module surface_tb;
   pulse_config_t gate_config = '0;
   logic          gate_overflow = 1'b0;
   logic          gate_saturation = 1'b0;
+  logic [10:0]   gate_saturation_count = '0;
   logic [15:0]   strobe_count = '0;
 
   logic          template_request = 1'b0;
@@ -78,83 +79,87 @@ module surface_tb;
   logic [15:0]   pulse_number;
   logic          pulse_overflow;
   logic          pulse_saturation;
+  logic [10:0]   pulse_saturation_count;
 
   always #(HALF_PERIOD) clk = !clk;
 
   pcp_locator u_locator (
-    .clk                  (clk),
-    .rst_sync_n           (rst_sync_n),
-    .scan_en              (scan_en),
-    .gate_valid           (gate_valid),
-    .gate_ready           (gate_ready),
-    .gate_data            (gate_data),
-    .gate_first           (gate_first),
-    .gate_last            (gate_last),
-    .gate_config          (gate_config),
-    .gate_overflow        (gate_overflow),
-    .gate_saturation      (gate_saturation),
-    .buffer_clock         (buffer_clock),
-    .buffer_write         (buffer_write),
-    .buffer_write_address (buffer_write_address),
-    .buffer_write_data    (buffer_write_data),
-    .read_pointer         (read_pointer),
-    .free_pointer         (free_pointer),
-    .release_pointer      (release_pointer),
-    .pulse_finished       (pulse_finished),
-    .decided              (decided),
-    .pulse_complete       (pulse_complete),
-    .correct              (correct),
-    .correction_start     (correction_start),
-    .surface_found        (surface_found),
-    .peak_gate            (peak_gate),
-    .offset_index         (offset_index),
-    .peak_value           (peak_value),
-    .peak_power           (peak_power),
-    .window_start         (window_start),
-    .window_length        (window_length),
-    .pulse_number         (pulse_number),
-    .pulse_overflow       (pulse_overflow),
-    .pulse_saturation     (pulse_saturation)
+    .clk                    (clk),
+    .rst_sync_n             (rst_sync_n),
+    .scan_en                (scan_en),
+    .gate_valid             (gate_valid),
+    .gate_ready             (gate_ready),
+    .gate_data              (gate_data),
+    .gate_first             (gate_first),
+    .gate_last              (gate_last),
+    .gate_config            (gate_config),
+    .gate_overflow          (gate_overflow),
+    .gate_saturation        (gate_saturation),
+    .gate_saturation_count  (gate_saturation_count),
+    .buffer_clock           (buffer_clock),
+    .buffer_write           (buffer_write),
+    .buffer_write_address   (buffer_write_address),
+    .buffer_write_data      (buffer_write_data),
+    .read_pointer           (read_pointer),
+    .free_pointer           (free_pointer),
+    .release_pointer        (release_pointer),
+    .pulse_finished         (pulse_finished),
+    .decided                (decided),
+    .pulse_complete         (pulse_complete),
+    .correct                (correct),
+    .correction_start       (correction_start),
+    .surface_found          (surface_found),
+    .peak_gate              (peak_gate),
+    .offset_index           (offset_index),
+    .peak_value             (peak_value),
+    .peak_power             (peak_power),
+    .window_start           (window_start),
+    .window_length          (window_length),
+    .pulse_number           (pulse_number),
+    .pulse_overflow         (pulse_overflow),
+    .pulse_saturation       (pulse_saturation),
+    .pulse_saturation_count (pulse_saturation_count)
   );
 
   pcp_subtractor u_subtractor (
-    .clk                  (clk),
-    .rst_sync_n           (rst_sync_n),
-    .scan_en              (scan_en),
-    .buffer_clock         (buffer_clock),
-    .buffer_write         (buffer_write),
-    .buffer_write_address (buffer_write_address),
-    .buffer_write_data    (buffer_write_data),
-    .read_pointer         (read_pointer),
-    .free_pointer         (free_pointer),
-    .release_pointer      (release_pointer),
-    .pulse_finished       (pulse_finished),
-    .decided              (decided),
-    .pulse_complete       (pulse_complete),
-    .correct              (correct),
-    .correction_start     (correction_start),
-    .surface_found        (surface_found),
-    .peak_gate            (peak_gate),
-    .offset_index         (offset_index),
-    .peak_value           (peak_value),
-    .peak_power           (peak_power),
-    .window_start         (window_start),
-    .window_length        (window_length),
-    .pulse_number         (pulse_number),
-    .pulse_overflow       (pulse_overflow),
-    .pulse_saturation     (pulse_saturation),
-    .strobe_count         (strobe_count),
-    .template_request     (template_request),
-    .memory_write         (memory_write),
-    .memory_address       (memory_address),
-    .memory_write_data    (memory_write_data),
-    .template_done        (template_done),
-    .template_read_data   (template_read_data),
-    .m_axis_tdata         (m_axis_tdata),
-    .m_axis_tvalid        (m_axis_tvalid),
-    .m_axis_tready        (m_axis_tready),
-    .m_axis_tuser         (m_axis_tuser),
-    .m_axis_tlast         (m_axis_tlast)
+    .clk                    (clk),
+    .rst_sync_n             (rst_sync_n),
+    .scan_en                (scan_en),
+    .buffer_clock           (buffer_clock),
+    .buffer_write           (buffer_write),
+    .buffer_write_address   (buffer_write_address),
+    .buffer_write_data      (buffer_write_data),
+    .read_pointer           (read_pointer),
+    .free_pointer           (free_pointer),
+    .release_pointer        (release_pointer),
+    .pulse_finished         (pulse_finished),
+    .decided                (decided),
+    .pulse_complete         (pulse_complete),
+    .correct                (correct),
+    .correction_start       (correction_start),
+    .surface_found          (surface_found),
+    .peak_gate              (peak_gate),
+    .offset_index           (offset_index),
+    .peak_value             (peak_value),
+    .peak_power             (peak_power),
+    .window_start           (window_start),
+    .window_length          (window_length),
+    .pulse_number           (pulse_number),
+    .pulse_overflow         (pulse_overflow),
+    .pulse_saturation       (pulse_saturation),
+    .pulse_saturation_count (pulse_saturation_count),
+    .strobe_count           (strobe_count),
+    .template_request       (template_request),
+    .memory_write           (memory_write),
+    .memory_address         (memory_address),
+    .memory_write_data      (memory_write_data),
+    .template_done          (template_done),
+    .template_read_data     (template_read_data),
+    .m_axis_tdata           (m_axis_tdata),
+    .m_axis_tvalid          (m_axis_tvalid),
+    .m_axis_tready          (m_axis_tready),
+    .m_axis_tuser           (m_axis_tuser),
+    .m_axis_tlast           (m_axis_tlast)
   );
 
   // ---------------------------------------------------------------------------
@@ -427,8 +432,9 @@ module surface_tb;
       end
 
       for (int g = 0; g < count; g++) begin
-        gate_overflow   <= (g == count - 1) && flags[FLAG_OVERFLOW];
-        gate_saturation <= (g == count - 1) && flags[FLAG_SATURATION];
+        gate_overflow         <= (g == count - 1) && flags[FLAG_OVERFLOW];
+        gate_saturation       <= (g == count - 1) && flags[FLAG_SATURATION];
+        gate_saturation_count <= (g == count - 1) ? stimulus[position + 12][10:0] : 11'd0;
         send_gate(stimulus[position + HEADER_WORDS + g], g == 0, g == count - 1,
                   flags[FLAG_GAPS], g, int'(stimulus[position + 10]));
         // The first gate is taken only after the previous record has left

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# views_check_release11.tcl   Read-back of the scan arcs and antenna figures
+# views_check_scan.tcl   Read-back of the scan arcs and antenna figures
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -9,7 +9,7 @@ set views   $flow_dir/views
 set lef     [expr {[info exists ::env(CHECK_LEF)] ? $::env(CHECK_LEF) : "$views/$design.antenna.lef"}]
 set label   $view
 set report  [open $::env(CHECK_REPORT) a]
-set work    $flow_dir/views_check_release11
+set work    $flow_dir/views_check_scan
 set faults  {}
 file mkdir $work
 

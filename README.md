@@ -16,58 +16,55 @@ over the SRAMs and TopMetal1 stripes as the supply pins.
 
 ## Status
 
+**Main line: the function of release 1.1, toward release 1.2.** The RTL,
+model, testbench, cases and documents of release 1.1 are the main files
+(`ID` reads 0x5043_5002), and `make final` builds them as a new base
+build, not as an ECO. Release 1.2 is to recover power with the function,
+ports and pins of 1.1 unchanged; its goal of at most 50.0 mW on the
+workload stands in `signoff/harlech_pcp.toml`, and the pin list of 1.1
+(`signoff/harlech_pcp.pins.txt`) holds every pin in place. Release 1.2 is
+not signed off yet; the measurement that gives each change its reason is
+in `runs/` ("Power of release 1.1").
+
 **Release 1.0, signed off.** In a clean clone, `make signoff` (run
 signoff-4, on commit b1b6308) gave SIGNOFF PASS, and then `signoff run
 signoff/harlech_pcp.toml --release` (run release-1.0, on commit a7705a9)
 gave SIGNOFF PASS too, in the `func` and `shift` modes at the slow,
 typical and fast corners, with the locked limits and the outline goal.
-The clone built the flow at commit a11fc53; the later commits up to
-b1b6308 change documents and add the density report, so no stage ran
-again, and commit a7705a9 adds only the recorded figures and the
-sign-off record. The hand-off views were built from the same database and
-read back. The records are in `runs/` ("Release 1.0", "Sign-off run
-signoff-4"), and `signoff/pending` has no row.
+The records are in `runs/` ("Release 1.0", "Sign-off run signoff-4").
 
 **Release 1.1, signed off.** Release 1.1 adds the pulse's saturation
 count to record word 0 (bits 31:21) and reads `ID` as 0x5043_5002
-(Harlech-PCP integration, section 8). The change is a patch in `eco/`,
-which make applies to a copy under `build/eco1/src`; the 1.0 RTL, scripts
-and `signoff/harlech_pcp.toml` are unchanged, and `make final` still
-rebuilds the 1.0 database exactly. The ECO stage (`make eco1`) copies the
-changed cones into the routed 1.0 database with every 1.0 cell in place
-and size, and routes only the touched nets. In a clean clone of commit
-efd155c, `make final` rebuilt release 1.0 byte for byte; moved to commit
-85c3c84, `make signoff-1v0` gave SIGNOFF PASS for 1.0 again (run
-signoff-6), and at commits 595b22c and 29ae550 `make eco1-signoff` built
-the ECO (run eco1-9: 1,615 cells added by the sign-off's count, 504
-removed, none of 1.0 moved or resized), ran the own checks on
-the 1.1 copy and the ECO database, and the whole sign-off of
-`signoff/harlech_pcp_eco1.toml` with its `[frozen]` table and goals (run
-eco1-signoff-1): SIGNOFF PASS, with setup +0.225 ns and hold +0.060 ns
-(figures below). Moved to commit d0b2dba, which adds the recorded figures
-and the records, the clone gave SIGNOFF PASS in `signoff run
-signoff/harlech_pcp_eco1.toml --release` (run release-1.1, 32 checks),
-and `signoff/pending` has no row. The clone did not run one `make
-signoff` from one commit: each half ran at the commits above, whose
-changes did not touch the stages that had already run, and one stamp of
-the ECO stage was restored by hand after a fault of the Makefile
-(runs/, "Release 1.1", which gives the steps). The records are in
-`runs/` ("Release 1.1", "Run record: functional ECO of 1.1"). The layout
-picture above is that of 1.0; `runs/eco1_cells.png` marks the ECO's cells
-on the 1.1 GDS.
+(Harlech-PCP integration, section 8). It was built as a functional ECO on
+the routed 1.0 database (run eco1-9: 1,615 cells added, 504 removed, none
+of 1.0 moved or resized) and signed off with its own configuration: run
+eco1-signoff-1 and, on commit d0b2dba, `signoff run
+signoff/harlech_pcp_eco1.toml --release` (run release-1.1), both SIGNOFF
+PASS. It was not signed off by one `make signoff` from one commit: the
+halves ran at commits efd155c to d0b2dba, and one stamp of the ECO stage
+was restored by hand after a fault of the Makefile. The records are in
+`runs/` ("Release 1.1", "Run record: functional ECO of 1.1").
 
-Release 1.0 is built with `make final` from any commit since b8f90b0
-and signed off alone with `make signoff-1v0` (since commit 85c3c84); its
-hand-off views are in `build/flow/views`, those of 1.1 in
-`build/eco1/views`.
+Each release is rebuilt from its own commit in a folder of its own:
+
+| Release | Commit | Command | Database |
+|---|---|---|---|
+| 1.0 | a7705a9 | `make release-1.0` (`RELEASE_GOAL=signoff` for the sign-off) | `build/release-1.0/build/flow/final.odb` |
+| 1.1 | d0b2dba | `make release-1.1` (`RELEASE_GOAL=signoff` for both sign-offs) | `build/release-1.1/build/eco1/final.odb` |
+
+The ECO's patch, stage and configuration live at the 1.1 commit and have
+left the main line, whose CI no longer runs them.
 
 The RTL was frozen at commit 0fec15e, and the outline derived then is
 fixed in the flow: a die of 1,557.60 x 1,402.38 um (2,184,347 um2), core
 1,537.44 x 1,379.70 um, aspect 1.114. After the freeze the RTL changed for
 three review cases (commit register, window recovery, priority of forward
-stage 0 on the input buffer, with a 32-entry FIFO) and for one routed path
-(the framer's port registers); Harlech-PCP specification, section 6.6,
-gives the reasons.
+stage 0 on the input buffer, with a 32-entry FIFO), for one routed path
+(the framer's port registers) and for the saturation count of 1.1;
+Harlech-PCP specification, section 6.6, gives the reasons.
+
+The layout picture above and the tables below are those of the signed-off
+releases; no figure of 1.2 is given yet.
 
 ## Targets and results
 
@@ -192,7 +189,6 @@ record: functional ECO of 1.1"):
 | `signoff/` | sign-off configuration, locked limits, supply sources |
 | `doc/` | specification, interface, design review, verification, integration |
 | `runs/` | run table, run records, sign-off excerpts and recorded figures |
-| `eco/` | the 1.1 change as a patch, its design description, and the ECO stage |
 
 ## Flow
 
@@ -207,27 +203,13 @@ IR-drop supply sources and the kit's density deck on the unfilled GDS
 (`make density`, a report for the chip and no sign-off check). Each stage saves its database and reruns only when
 the content of its inputs changes. `make units` writes the logic by unit.
 
-`make eco1` builds the ECO of release 1.1 in `build/eco1`: the patched
-copy, its synthesis with the 1.0 settings, the generic netlists of both
-RTLs, the plan of changed cones (`eco/netlist_eco.py`), the ECO stage on
-the 1.0 database (`eco/eco1.tcl`), the sign-off's extraction of its result
-and the second round (`eco/eco1_final.tcl`), then the GDS and views of
-the ECO database, with the 1.1 models and abstract (`make
-views-release11`).
-
 `make signoff` builds all of that from a clean checkout, runs the
 project's own checks on the routed design (butterfly latency, surface
 loop, four-state reset simulation, scan shift through all eight chains,
-FIFO fill), then the whole `signoff run signoff/harlech_pcp.toml` in both
-modes, and writes an excerpt of its report. It then builds the ECO,
-runs the own checks on the 1.1 copy and the ECO database (the scan shift
-at the new chain lengths among them, and `check_saturation.sh`) and the
-whole `signoff run signoff/harlech_pcp_eco1.toml`. The two halves share
-only the 1.0 database: `make -k -j2 signoff` runs them side by side, and
-`make signoff-1v0` and `make eco1-signoff` run one each. On eight threads
-the 1.0 flow to the final database took about 50 minutes and its sign-off
-run about 40, the ECO to its final database about 45 and its sign-off run
-about 45 at twelve jobs.
+FIFO fill, saturation), then the whole `signoff run
+signoff/harlech_pcp.toml` in both modes, and writes an excerpt of its
+report. On eight threads the flow to the final database took about 50
+minutes in release 1.0 and its sign-off run about 40.
 
 ## Tools
 
@@ -249,9 +231,5 @@ make ci
 It runs the model's checks, `signoff run signoff/harlech_pcp.toml --only
 lock,design,bench,coverage,mutants`, the unit benches, the flow through
 detailed placement with the floorplan check and the logic by unit, the
-butterfly-latency, surface-loop, reset-X, scan-shift and FIFO-fill checks,
-and `signoff run --early` on the placed database. For release 1.1 it then
-applies the patch and runs, on the copy, the model's checks, the fabric
-and surface unit benches, `check_saturation.sh` and `signoff run
-signoff/harlech_pcp_eco1.toml --only lock,design,bench`. The patch
-program is needed.
+butterfly-latency, surface-loop, reset-X, scan-shift, FIFO-fill and
+saturation checks, and `signoff run --early` on the placed database.
