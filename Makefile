@@ -296,6 +296,7 @@ ci-models:
 	$(PYTHON) model/check_float.py
 	$(PYTHON) model/gen_twiddle_rom.py --check
 	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) scripts/gate_binds.py tests/checks/clock_gates.txt --out tests/checks/gate_activity_bind.sv --check
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/harlech_pcp.toml -j $(SIGNOFF_CORES) --out build/signoff/ci-early --early $(FLOW_DIR)/detail_place.odb
@@ -313,6 +314,7 @@ ci-checks: ci-flow
 	bash scripts/check_scan_shift.sh --db $(FLOW_DIR)/detail_place.odb
 	bash scripts/check_fifo_fill.sh
 	bash scripts/check_saturation.sh
+	bash scripts/check_gate_activity.sh
 
 ci: ci-models ci-function ci-units ci-checks ci-early
 
@@ -335,6 +337,7 @@ signoff-checks: final
 	bash scripts/check_scan_shift.sh --db $(FLOW_DIR)/final.odb
 	bash scripts/check_fifo_fill.sh
 	bash scripts/check_saturation.sh
+	bash scripts/check_gate_activity.sh
 
 .PHONY: signoff
 signoff: signoff-checks

@@ -393,6 +393,141 @@ free clock.
 Each SRAM's clock pin sits behind the same gate as the registers that
 capture its read data.
 
+Register banks that load in a small share of their unit's cycles have a
+clock gate of their own, fed from the unit's gated clock and enabled by the
+bank's load condition. The engine's bank gates are listed below. All of
+them are fed from ``engine_clk``. The paths are inside ``u_engine``, and
+the two replica bin gates sit in every ``g_butterfly[u].u_butterfly``, of
+which only butterfly 0 takes part in the product pass. The gates of the
+input buffer ports and of the replica memory also clock the macro's pin,
+and they open for each access and for the capture in the next cycle.
+
+=======================================  =============================  ===================================  =====
+Gate                                     Enable                         Registers                            Bits
+=======================================  =============================  ===================================  =====
+``u_work_context_gate``                  block taken                    ``work_pulse``, ``work_base``,       22
+                                                                        ``work_high``, ``work_first``,
+                                                                        ``work_last``, ``work_overflow``
+``u_input_a_data_gate``                  framer write offered           ``input_a_data``                     32
+``u_input_a_gate``                       port A access, or port A       ``u_input_buffer`` port A            32
+                                         read in the previous cycle     clock, ``input_a_capture``
+``u_input_b_gate``                       port B read, or port B read    ``u_input_buffer`` port B            32
+                                         in the previous cycle          clock, ``input_b_capture``
+``u_replica_access_gate``                product or AHB access issued   ``replica_address``,                 136
+                                                                        ``replica_write_data``,
+                                                                        ``replica_write_mask``
+``u_replica_gate``                       replica access, or replica     ``u_replica`` clock,                 64
+                                         access in the previous cycle   ``replica_capture``
+``u_replica_read_data_gate``             AHB access in its third stage  ``replica_read_data``                32
+``u_saturation_count_gate``              first block taken, or a        ``pulse_saturation_count``           11
+                                         saturation flag waiting
+``u_readout_context_gate``               block handed to the read-out   ``readout_pulse``,                   25
+                                                                        ``readout_high``,
+                                                                        ``readout_first``,
+                                                                        ``readout_last``,
+                                                                        ``readout_overflow``,
+                                                                        ``readout_saturation``,
+                                                                        ``readout_saturation_count``
+``g_queue_entry[i].u_queue_entry_gate``  push to gate queue entry i     ``queue_data[i]``,                   35
+                                                                        ``queue_first[i]``,
+                                                                        ``queue_last[i]``, ``queue_end[i]``
+``u_transport_replica_gate``             valid product butterfly at     ``transport_replica``                32
+                                         the butterfly input
+``u_sum_replica_gate``                   valid product butterfly in     ``sum_replica``                      32
+                                         operand transport
+=======================================  =============================  ===================================  =====
+
+Gate ``u_<name>_gate`` is enabled by the signal ``<name>_load`` and drives
+the clock ``<name>_clock`` (``queue_entry_load[i]`` and
+``queue_entry_clock[i]`` for the queue entries). The registers behind a
+gate have no enable of their own.
+
+The bank gates of the locator are given below. Each takes
+``locator_clock``.
+
+============================  ==========================  ===================================  ====
+Gate                          Enable                      Banks                                Bits
+============================  ==========================  ===================================  ====
+``u_pulse_setting_gate``      ``pulse_setting_load``      ``window_start``, ``window_width``,  89
+                                                          ``subtract``, ``pulse_number``,
+                                                          ``threshold``
+``u_hold_gate``               ``hold_load``               ``hold_start``, ``hold_enable``      17
+``u_pulse_status_gate``       ``pulse_status_load``       ``pulse_overflow``,                  13
+                                                          ``pulse_saturation``,
+                                                          ``pulse_saturation_count``
+``u_running_peak_gate``       ``running_peak_load``       ``peak_gate``, ``peak_value``,       134
+                                                          ``peak_power``,
+                                                          ``peak_release_limit``,
+                                                          ``correction_start``,
+                                                          ``before_power``
+``u_after_power_gate``        ``after_power_load``        ``after_power``                      32
+``u_result_gate``             ``result_load``             ``decided``, ``surface_found``,      13
+                                                          ``correct``, ``offset_index``,
+                                                          ``window_length``
+``u_track_peak_gate``         ``track_peak_load``         ``track_peak``                       16
+``u_multiply_gate``           ``multiply_load``           ``multiply_left``,                   20
+                                                          ``multiply_select``,
+                                                          ``multiply_threshold``
+``u_threshold_product_gate``  ``threshold_product_load``  ``threshold_product``                100
+``u_product_gate``            ``product_load``            ``product_low``, ``product_high``    68
+``u_bound0_gate``             ``bound_load[0]``           ``bound0``                           49
+``u_bound1_gate``             ``bound_load[1]``           ``bound1``                           49
+``u_bound2_gate``             ``bound_load[2]``           ``bound2``                           49
+============================  ==========================  ===================================  ====
+
+The bank gates of the subtractor are given below. Each takes
+``subtractor_clock``.
+
+==============================  ============================  =======================  ====
+Gate                            Enable                        Banks                    Bits
+==============================  ============================  =======================  ====
+``u_template_address_gate``     ``template_address_load``     ``template_address``     8
+``u_template_write_data_gate``  ``template_write_data_load``  ``template_write_data``  32
+``u_template_operand_gate``     ``template_operand_load``     ``template_operand``     32
+``u_clutter_product_gate``      ``clutter_product_load``      ``product_ii_low`` to    196
+                                                              ``product_qi_high``
+``u_store_entry0_gate``         ``store_entry_load[0]``       ``store_entry0``         36
+``u_store_entry1_gate``         ``store_entry_load[1]``       ``store_entry1``         36
+``u_store_entry2_gate``         ``store_entry_load[2]``       ``store_entry2``         36
+``u_store_entry3_gate``         ``store_entry_load[3]``       ``store_entry3``         36
+``u_store_entry4_gate``         ``store_entry_load[4]``       ``store_entry4``         36
+``u_store_entry5_gate``         ``store_entry_load[5]``       ``store_entry5``         36
+``u_store_entry6_gate``         ``store_entry_load[6]``       ``store_entry6``         36
+``u_store_entry7_gate``         ``store_entry_load[7]``       ``store_entry7``         36
+==============================  ============================  =======================  ====
+
+The bank gates of the framer, the pulse control, the crossings and the AHB slave are
+listed in the table below, in which i is the entry or slot number.
+listed in the table below, in which i is the entry or slot number.
+
+===============================================  ============  =======================  ======================================  =====
+Gate                                             Fed from      Enable                   Banks                                   Bits
+===============================================  ============  =======================  ======================================  =====
+``u_framer.g_fifo_entry[i].u_fifo_entry_gate``   framer clock  ``fifo_entry_load[i]``   FIFO entry i (0 to 31): sample, first,  37
+                                                                                        last, overflow and pulse index
+``u_framer.g_pulse_slot[i].u_pulse_table_gate``  framer clock  ``pulse_table_load[i]``  pulse table slot i (0 to 3)             115
+``u_pulse_control.u_held_config_gate``           ``clk``       ``held_config_load``     held pulse set                          114
+``u_pulse_control.u_strobe_count_gate``          ``clk``       ``strobe_count_load``    strobe count                            16
+``u_config_cdc.u_committed_gate``                ``hclk``      ``committed_load``       committed set                           100
+``u_config_cdc.u_held_shadow_gate``              ``hclk``      ``held_shadow_load``     held copy of the committed set          100
+``u_config_cdc.u_shadow_gate``                   ``clk``       ``shadow_load``          compute copy of the committed set       100
+``u_memory_cdc.u_held_request_gate``             ``hclk``      ``held_request_load``    held memory request: write, memory,     43
+                                                                                        address and write data
+``u_memory_cdc.u_memory_request_gate``           ``clk``       ``memory_request_load``  compute copy of the memory request:     42
+                                                                                        write, address and write data
+``u_memory_cdc.u_response_data_gate``            ``clk``       ``response_data_load``   memory response data                    32
+``u_ahb_slave.u_hrdata_gate``                    ``hclk``      ``hrdata_load``          ``hrdata``                              32
+``u_ahb_slave.u_register_gate``                  ``hclk``      ``register_load``        configuration registers ``CTRL`` to     100
+                                                                                        ``THRESHOLD2``
+===============================================  ============  =======================  ======================================  =====
+
+A FIFO entry's gate opens for a push to the entry and for the close of a
+pulse on it, and only a push loads the sample, first mark and pulse index.
+The configuration registers share one gate that opens on every register
+write, and each register keeps its own address decode. ``hrdata`` keeps the
+memory error as an enable behind its gate, so that the compute domain's
+response flag reaches no gate enable.
+
 3.2 Resets
 ----------
 
@@ -822,3 +957,123 @@ changed netlist. With the framer's port registers on the free clock the
 flat synthesis has 51,655 logic cells. The rise was not traced to a
 unit, since the synthesis that keeps the unit boundaries gives the unit
 totals above.
+
+Release 1.2 changes the RTL for power alone, with unchanged results and
+latency. Register banks of the engine that seldom load have their own
+clock gates (section 3.1). The changes are listed below with the share of
+the engine's clocked cycles in which each bank loads, counted from the
+pass schedule of section 4.1 for one butterfly and about 2,400 cycles a
+block. The saving of each change is measured in the record of release 1.2.
+
+============================  ==============================  ==========================
+Gate                          Banks                           Load share
+============================  ==============================  ==========================
+``u_work_context_gate``       work context                    1 a block (0.04%)
+``u_input_a_data_gate``       input buffer write data         192 a block (8%)
+``u_input_a_gate``            input buffer port A clock,      at most 321 a block (13%)
+                              ``input_a_capture``
+``u_input_b_gate``            input buffer port B clock,      at most 129 a block (5.4%)
+                              ``input_b_capture``
+``u_replica_access_gate``     replica address and write data  256 a block (11%)
+``u_replica_gate``            replica clock,                  257 a block (11%)
+                              ``replica_capture``
+``u_replica_read_data_gate``  ``replica_read_data``           AHB replica reads and
+                                                              writes only
+``u_saturation_count_gate``   ``pulse_saturation_count``      1 a pulse, and 1 a cycle
+                                                              with a saturation flag
+``u_readout_context_gate``    read-out context                1 a block (0.04%)
+``u_queue_entry_gate`` (5)    one gate queue entry each       38 a block each (1.6%)
+``u_transport_replica_gate``  replica bin, operand transport  256 a block (11%) in
+                                                              butterfly 0
+``u_sum_replica_gate``        replica bin, sum stage          256 a block (11%) in
+                                                              butterfly 0
+============================  ==============================  ==========================
+
+The SRAM enables of the engine were already limited to the cycles with an
+access, and no read is issued whose data goes unused, so they are
+unchanged.
+
+Release 1.2 lowers the power with clock gates on seldom-loaded register
+banks (section 3.1), and every port and register behaves as in release
+1.1, cycle for cycle. In RTL simulation of the workload test the
+locator's clock gate is open in 11,633 and the subtractor's in 11,931 of
+154,768 compute cycles. The SRAM ports of these two units are unchanged,
+because each enables its macro only in a cycle with one read or one write,
+and every read is used. The locator and subtractor changes are listed
+below, with the share of the unit's clocked cycles in which the bank loads
+in that simulation.
+
+==========  ================================  ======  ==========  ======================
+Unit        Bank behind a new gate            Reason  Load share  Saving
+==========  ================================  ======  ==========  ======================
+locator     pulse settings                    power   0.09%       measured in the record
+                                                                  of release 1.2
+locator     hold point                        power   0.09%       measured in the record
+                                                                  of release 1.2
+locator     pulse overflow and saturation     power   0.17%       measured in the record
+                                                                  of release 1.2
+locator     running peak and neighbors        power   0.35%       measured in the record
+                                                                  of release 1.2
+locator     power after the peak              power   0.21%       measured in the record
+                                                                  of release 1.2
+locator     pulse decision                    power   0.17%       measured in the record
+                                                                  of release 1.2
+locator     tracked peak                      power   0.09%       measured in the record
+                                                                  of release 1.2
+locator     multiplier step and threshold     power   0.96%       measured in the record
+                                                                  of release 1.2
+locator     threshold products                power   0.77%       measured in the record
+                                                                  of release 1.2
+locator     product halves                    power   0.77%       measured in the record
+                                                                  of release 1.2
+locator     bounds, one gate per bound        power   0.20% to    measured in the record
+                                                      0.35%       of release 1.2
+subtractor  template address                  power   7.51%       measured in the record
+                                                                  of release 1.2
+subtractor  template write data               power   2.15%       measured in the record
+                                                                  of release 1.2
+subtractor  template operand                  power   5.36%       measured in the record
+                                                                  of release 1.2
+subtractor  clutter products                  power   5.36%       measured in the record
+                                                                  of release 1.2
+subtractor  output queue, one gate per entry  power   0.00%       measured in the record
+                                                                  of release 1.2
+==========  ================================  ======  ==========  ======================
+
+The output queue takes a word only while the stream's head waits on
+``m_axis_tready``, which did not happen in the workload test. In the
+stream test, with ``m_axis_tready`` random, each entry loads in 7.2% of
+the subtractor's clocked cycles.
+
+The output queue's array ``store`` became eight registers
+(``store_entry0`` to ``store_entry7``), and the locator's array ``bound``
+became three (``bound0`` to ``bound2``), because synthesis does not map an
+array written on several clocks to flip-flops.
+
+Release 1.2 changes the RTL for power alone, so that register banks which
+seldom load are no longer clocked in every cycle (section 3.1). The changes
+of the framer, the pulse control, the crossings and the AHB slave are
+listed in the table below, with each bank's load share as the RTL sets it.
+Every port and register behaves as in release 1.1, cycle for cycle.
+
+===================================  ========================================  ======================
+Change                               Load share on the workload                Saving
+===================================  ========================================  ======================
+clock gate on each FIFO entry        one push in 32 samples, and one close     measured in the record
+                                     of a pulse at most                        of release 1.2
+clock gate on each pulse table slot  once per pulse                            measured in the record
+                                                                               of release 1.2
+clock gate on the held pulse set     once per accepted strobe with ``ENABLE``  measured in the record
+                                                                               of release 1.2
+clock gate on the strobe count       once per accepted strobe                  measured in the record
+                                                                               of release 1.2
+clock gates on the committed set,    once per commit or copy, and in every     measured in the record
+its held copy and its compute copy   cycle of a fabric reset (compute copy)    of release 1.2
+clock gates on the memory request    once per memory window access             measured in the record
+hold, its compute copy and the                                                 of release 1.2
+response data
+clock gate on ``hrdata``             once per read                             measured in the record
+                                                                               of release 1.2
+clock gate on the configuration      once per register write                   measured in the record
+registers                                                                      of release 1.2
+===================================  ========================================  ======================

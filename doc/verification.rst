@@ -205,6 +205,9 @@ check_fifo_fill.sh              framer FIFO fill at one sample in 13 cycles
                                 interval and around the release of a moved
                                 peak; fails at 32 entries or on a dropped
                                 sample
+check_gate_activity.sh          the workload with a monitor on every clock
+                                gate: no gated edge in a cycle without the
+                                bank's load and no load without an edge
 ==============================  ===========================================
 
 The FIFO check's results on the RTL with the priority of stage 0 and the
@@ -264,6 +267,59 @@ both".
 The model's own check, ``model/check_float.py``, holds the fixed-point
 transforms and whole pulses to float64 FFTs and convolution within the
 rounding bound.
+
+2.1 Clock gate activity
+-----------------------
+
+A clock gate whose enable is held on costs only power where the flops
+behind it keep an enable of their own, so the bench can pass it. The gate
+activity check runs the workload (``+period_ns=7.3``) with one
+``gate_activity_monitor`` bound to every clock gate. The gates and the
+named load signal of each are listed in ``tests/checks/clock_gates.txt``,
+from which ``scripts/gate_binds.py`` writes the binds
+(``tests/checks/gate_activity_bind.sv``, checked for staleness in CI). The
+load of a bank gate is the bank's load signal, and that of a unit gate is
+the unit's ``clock_enable``, never the gate's enable pin, so that a pin
+tied on does not tie the load on with it.
+
+Each monitor samples the load as it stands before every rising edge of
+the gate's input clock and counts the gated clock's rising edges up to the
+next falling edge. The gate has no latency, so a cycle with load must end
+in exactly one gated edge. A gated edge in a cycle without load counts as
+extra, and a load cycle without an edge as missed. Cycles count from the
+first reset of the gate's domain on. The workload holds ``scan_en`` low,
+so the test enable plays no part.
+
+The check fails on an extra edge, a missed load or an unknown load. It
+also fails when a listed gate prints no line or two, when a line cannot be
+parsed and when a gate counts no cycle. Other RTL and bind lists are given
+with ``--files`` and ``--binds``. The check was seen to fail on a copy of
+the RTL in which the enable of ``u_ahb_slave.u_register_gate`` is tied to
+1. The configuration registers keep their address decode behind that
+gate, so the bench passes the copy, and the check fails with
+"u_ahb_slave.u_register_gate 112945 gated edges in cycles without load".
+
+On the RTL of release 1.2 the check passes for all 91 gates. The load
+shares of the groups of gates, over the cycles of each gate's input clock,
+are given below.
+
+=====================================  =====  ==============  =============
+Gates                                  Count  Input clock     Load share
+=====================================  =====  ==============  =============
+unit gates                             4      ``clk``         7.5 to 94.7 %
+framer FIFO entries                    32     framer clock    0.3 %
+framer pulse table slots               4      framer clock    under 0.1 %
+pulse control, configuration crossing  7      ``clk``,        under 0.1 %
+and AHB slave                                 ``hclk``
+memory crossing                        3      ``clk``,        0.3 to 0.5 %
+                                              ``hclk``
+engine contexts and counts             4      engine clock    under 0.2 %
+engine gate queue entries              5      engine clock    1.4 %
+engine input buffer and replica        7      engine clock    4.4 to 11.8 %
+locator banks                          13     locator clock   under 1 %
+subtractor banks                       12     subtractor      0 to 7.5 %
+                                              clock
+=====================================  =====  ==============  =============
 
 3 Mutants
 =========

@@ -192,6 +192,7 @@ module harlech_pcp
   pcp_ahb_slave u_ahb_slave (
     .hclk              (hclk),
     .hresetn           (hresetn),
+    .scan_en           (scan_en),
     .hsel              (hsel),
     .haddr             (haddr),
     .htrans            (htrans),
@@ -218,6 +219,7 @@ module harlech_pcp
   );
 
   pcp_config_cdc u_config_cdc (
+    .scan_en          (scan_en),
     .hclk             (hclk),
     .hresetn          (hresetn),
     .compute_in_reset (compute_in_reset),
@@ -231,6 +233,7 @@ module harlech_pcp
   );
 
   pcp_memory_cdc u_memory_cdc (
+    .scan_en            (scan_en),
     .hclk               (hclk),
     .hresetn            (hresetn),
     .compute_in_reset   (compute_in_reset),
@@ -277,6 +280,7 @@ module harlech_pcp
   pcp_pulse_control u_pulse_control (
     .clk            (clk),
     .rst_sync_n     (rst_sync_n),
+    .scan_en        (scan_en),
     .pulse_strobe   (pulse_strobe),
     .shadow         (shadow),
     .shadow_valid   (shadow_valid),

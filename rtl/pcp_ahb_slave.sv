@@ -7,6 +7,7 @@ module pcp_ahb_slave
 (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        scan_en,
 
   // AHB-Lite
   input  logic        hsel,
@@ -112,7 +113,6 @@ module pcp_ahb_slave
       write     <= 1'b0;
       hreadyout <= 1'b1;
       hresp     <= 1'b0;
-      hrdata    <= '0;
     end else begin
       case (state)
         IDLE, WRITE: begin
@@ -141,7 +141,6 @@ module pcp_ahb_slave
         READ: begin
           state     <= IDLE;
           hreadyout <= 1'b1;
-          hrdata    <= register_read_data;
         end
 
         ERROR: begin
@@ -165,9 +164,6 @@ module pcp_ahb_slave
           end else if (memory_finish) begin
             state     <= IDLE;
             hreadyout <= 1'b1;
-            if (!write) begin
-              hrdata <= memory_read_data;
-            end
           end
         end
 
@@ -177,6 +173,32 @@ module pcp_ahb_slave
           hresp     <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // Read data, loaded at the end of a register read or a memory window read.
+  // The memory error stays an enable inside the gate, because it carries the
+  // compute domain's response flag, which only the finish qualifies.
+  logic hrdata_load;
+  logic hrdata_clock;
+
+  assign hrdata_load = (state == READ)
+                    || ((state == MEMORY_BUSY) && memory_finish && !write);
+
+  pcp_clock_gate u_hrdata_gate (
+    .clk         (hclk),
+    .enable      (hrdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (hrdata_clock)
+  );
+
+  always_ff @(posedge hrdata_clock or negedge hresetn) begin
+    if (!hresetn) begin
+      hrdata <= '0;
+    end else if (state == READ) begin
+      hrdata <= register_read_data;
+    end else if (!memory_error) begin
+      hrdata <= memory_read_data;
     end
   end
 
@@ -200,7 +222,20 @@ module pcp_ahb_slave
   assign register_write = (state == WRITE);
   assign commit         = register_write && (index == INDEX_COMMIT);
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  logic register_load;
+  logic register_clock;
+
+  assign register_load = register_write;
+
+  pcp_clock_gate u_register_gate (
+    .clk         (hclk),
+    .enable      (register_load),
+    .test_enable (scan_en),
+    .gated_clk   (register_clock)
+  );
+
+  // Each register keeps its own index decode behind the shared gate
+  always_ff @(posedge register_clock or negedge hresetn) begin
     if (!hresetn) begin
       enable         <= 1'b0;
       subtract       <= 1'b0;
@@ -213,7 +248,7 @@ module pcp_ahb_slave
       threshold0     <= '0;
       threshold1     <= '0;
       threshold2     <= '0;
-    end else if (register_write) begin
+    end else begin
       case (index)
         INDEX_CTRL: begin
           enable         <= hwdata[0];

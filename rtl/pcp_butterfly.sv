@@ -5,6 +5,7 @@
 module pcp_butterfly (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_product,
   input  logic        in_inverse,
@@ -42,6 +43,22 @@ module pcp_butterfly (
     transport_index   <= in_twiddle_index;
     transport_top     <= in_top;
     transport_bottom  <= in_bottom;
+  end
+
+  // Replica bin, product pass only
+  logic transport_replica_load;
+  logic transport_replica_clock;
+
+  assign transport_replica_load = in_valid & in_product;
+
+  pcp_clock_gate u_transport_replica_gate (
+    .clk         (clk),
+    .enable      (transport_replica_load),
+    .test_enable (scan_en),
+    .gated_clk   (transport_replica_clock)
+  );
+
+  always_ff @(posedge transport_replica_clock) begin
     transport_replica <= in_replica;
   end
 
@@ -79,7 +96,22 @@ module pcp_butterfly (
     sum_q        <= 17'(top_q) + 17'(bottom_q);
     difference_i <= 17'(top_i) - 17'(bottom_i);
     difference_q <= 17'(top_q) - 17'(bottom_q);
-    sum_replica  <= transport_replica;
+  end
+
+  logic sum_replica_load;
+  logic sum_replica_clock;
+
+  assign sum_replica_load = transport_valid & transport_product;
+
+  pcp_clock_gate u_sum_replica_gate (
+    .clk         (clk),
+    .enable      (sum_replica_load),
+    .test_enable (scan_en),
+    .gated_clk   (sum_replica_clock)
+  );
+
+  always_ff @(posedge sum_replica_clock) begin
+    sum_replica <= transport_replica;
   end
 
   pcp_twiddle_rom u_twiddle_rom (

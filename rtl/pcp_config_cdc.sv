@@ -5,6 +5,8 @@
 module pcp_config_cdc
   import pcp_pkg::*;
 (
+  input  logic    scan_en,
+
   // Fabric side
   input  logic    hclk,
   input  logic    hresetn,
@@ -36,10 +38,22 @@ module pcp_config_cdc
   // ===========================================================================
 
   // Committed set
-  always_ff @(posedge hclk or negedge hresetn) begin
+  logic committed_load;
+  logic committed_clock;
+
+  assign committed_load = commit;
+
+  pcp_clock_gate u_committed_gate (
+    .clk         (hclk),
+    .enable      (committed_load),
+    .test_enable (scan_en),
+    .gated_clk   (committed_clock)
+  );
+
+  always_ff @(posedge committed_clock or negedge hresetn) begin
     if (!hresetn) begin
       committed <= '0;
-    end else if (commit) begin
+    end else begin
       committed <= fabric_shadow;
     end
   end
@@ -59,10 +73,21 @@ module pcp_config_cdc
 
   assign start = dirty && ready;
 
-  always_ff @(posedge hclk) begin
-    if (start) begin
-      held_shadow <= committed;
-    end
+  // Held copy
+  logic held_shadow_load;
+  logic held_shadow_clock;
+
+  assign held_shadow_load = start;
+
+  pcp_clock_gate u_held_shadow_gate (
+    .clk         (hclk),
+    .enable      (held_shadow_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_shadow_clock)
+  );
+
+  always_ff @(posedge held_shadow_clock) begin
+    held_shadow <= committed;
   end
 
   pcp_handshake_source u_source (
@@ -92,10 +117,22 @@ module pcp_config_cdc
   );
 
   // Copy, cleared to the reset values while the fabric is in reset
-  always_ff @(posedge clk) begin
+  logic shadow_load;
+  logic shadow_clock;
+
+  assign shadow_load = fabric_in_reset || capture;
+
+  pcp_clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (shadow_load),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clock)
+  );
+
+  always_ff @(posedge shadow_clock) begin
     if (fabric_in_reset) begin
       shadow <= '0;
-    end else if (capture) begin
+    end else begin
       shadow <= held_shadow;
     end
   end

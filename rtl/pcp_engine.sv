@@ -272,15 +272,25 @@ module pcp_engine
     end
   end
 
-  always_ff @(posedge engine_clk) begin
-    if (block_take) begin
-      work_pulse    <= block_pulse;
-      work_base     <= block_base;
-      work_high     <= block_high;
-      work_first    <= block_first;
-      work_last     <= block_last;
-      work_overflow <= block_overflow;
-    end
+  logic work_context_load;
+  logic work_context_clock;
+
+  assign work_context_load = block_take;
+
+  pcp_clock_gate u_work_context_gate (
+    .clk         (engine_clk),
+    .enable      (work_context_load),
+    .test_enable (scan_en),
+    .gated_clk   (work_context_clock)
+  );
+
+  always_ff @(posedge work_context_clock) begin
+    work_pulse    <= block_pulse;
+    work_base     <= block_base;
+    work_high     <= block_high;
+    work_first    <= block_first;
+    work_last     <= block_last;
+    work_overflow <= block_overflow;
   end
 
   // ---------------------------------------------------------------------------
@@ -514,8 +524,24 @@ module pcp_engine
 
   always_ff @(posedge engine_clk) begin
     input_a_address <= input_a_issue ? work_base[7:0] + {1'b0, work_count[6:0]} : buffer_write_address;
-    input_a_data    <= buffer_write_data;
     input_b_address <= work_base[7:0] + {1'b1, work_count[6:0]};
+  end
+
+  // Write data
+  logic input_a_data_load;
+  logic input_a_data_clock;
+
+  assign input_a_data_load = buffer_write;
+
+  pcp_clock_gate u_input_a_data_gate (
+    .clk         (engine_clk),
+    .enable      (input_a_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (input_a_data_clock)
+  );
+
+  always_ff @(posedge input_a_data_clock) begin
+    input_a_data <= buffer_write_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -557,11 +583,73 @@ module pcp_engine
   end
 
   always_ff @(posedge engine_clk) begin
+    ahb_half <= {ahb_half[1:0], memory_address[0]};
+  end
+
+  // Address and write data
+  logic replica_access_load;
+  logic replica_access_clock;
+
+  assign replica_access_load = product_issue | ahb_issue;
+
+  pcp_clock_gate u_replica_access_gate (
+    .clk         (engine_clk),
+    .enable      (replica_access_load),
+    .test_enable (scan_en),
+    .gated_clk   (replica_access_clock)
+  );
+
+  always_ff @(posedge replica_access_clock) begin
     replica_address    <= product_issue ? reverse8(work_count) : memory_address[8:1];
     replica_write_data <= {memory_write_data, memory_write_data};
     replica_write_mask <= memory_address[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-    ahb_half           <= {ahb_half[1:0], memory_address[0]};
   end
+
+  // ---------------------------------------------------------------------------
+  // Memory clock gates
+  // ---------------------------------------------------------------------------
+
+  // Each input buffer port and the replica share a gate with the register
+  // that captures their read data, so that the macro's clock pin stays ahead
+  // of that register in the tree. The gate opens for the access and again in
+  // the next cycle for the capture.
+  logic input_a_read_valid;
+  logic input_b_read_valid;
+  logic replica_read_valid;
+  logic input_a_load;
+  logic input_b_load;
+  logic replica_load;
+  logic input_a_clock;
+  logic input_b_clock;
+  logic replica_clock;
+
+  assign input_a_read_valid = stage_valid[1] & stage_input[1] & ~stage_zero[1][0];
+  assign input_b_read_valid = stage_valid[1] & stage_input[1] & ~stage_zero[1][1];
+  assign replica_read_valid = (stage_valid[1] & stage_product[1]) | ahb_stage[1];
+  assign input_a_load       = input_a_enable | input_a_read_valid;
+  assign input_b_load       = input_b_read | input_b_read_valid;
+  assign replica_load       = replica_enable | replica_read_valid;
+
+  pcp_clock_gate u_input_a_gate (
+    .clk         (engine_clk),
+    .enable      (input_a_load),
+    .test_enable (scan_en),
+    .gated_clk   (input_a_clock)
+  );
+
+  pcp_clock_gate u_input_b_gate (
+    .clk         (engine_clk),
+    .enable      (input_b_load),
+    .test_enable (scan_en),
+    .gated_clk   (input_b_clock)
+  );
+
+  pcp_clock_gate u_replica_gate (
+    .clk         (engine_clk),
+    .enable      (replica_load),
+    .test_enable (scan_en),
+    .gated_clk   (replica_clock)
+  );
 
   // ---------------------------------------------------------------------------
   // Memories
@@ -576,14 +664,14 @@ module pcp_engine
   logic [63:0] replica_read_word;
 
   pcp_sram_2p_256x32 u_input_buffer (
-    .a_clk        (engine_clk),
+    .a_clk        (input_a_clock),
     .a_enable     (input_a_enable),
     .a_write      (input_a_write),
     .a_read       (input_a_read),
     .a_address    (input_a_address),
     .a_write_data (input_a_data),
     .a_read_data  (input_a_read_data),
-    .b_clk        (engine_clk),
+    .b_clk        (input_b_clock),
     .b_enable     (input_b_read),
     .b_write      (1'b0),
     .b_read       (input_b_read),
@@ -672,7 +760,7 @@ module pcp_engine
   end
 
   pcp_sram_1p_256x64 u_replica (
-    .clk        (engine_clk),
+    .clk        (replica_clock),
     .enable     (replica_enable),
     .write      (replica_write),
     .read       (replica_read),
@@ -694,14 +782,35 @@ module pcp_engine
   always_ff @(posedge engine_clk) begin
     for (int j = 0; j < BANKS; j++)
       bank_capture[j] <= bank_read_data[j];
+  end
+
+  always_ff @(posedge input_a_clock) begin
     input_a_capture <= input_a_read_data;
+  end
+
+  always_ff @(posedge input_b_clock) begin
     input_b_capture <= input_b_read_data;
+  end
+
+  always_ff @(posedge replica_clock) begin
     replica_capture <= replica_read_word;
   end
 
-  always_ff @(posedge engine_clk) begin
-    if (ahb_stage[2])
-      replica_read_data <= ahb_half[2] ? replica_capture[63:32] : replica_capture[31:0];
+  // AHB read data
+  logic replica_read_data_load;
+  logic replica_read_data_clock;
+
+  assign replica_read_data_load = ahb_stage[2];
+
+  pcp_clock_gate u_replica_read_data_gate (
+    .clk         (engine_clk),
+    .enable      (replica_read_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (replica_read_data_clock)
+  );
+
+  always_ff @(posedge replica_read_data_clock) begin
+    replica_read_data <= ahb_half[2] ? replica_capture[63:32] : replica_capture[31:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -742,6 +851,7 @@ module pcp_engine
     pcp_butterfly u_butterfly (
       .clk              (engine_clk),
       .rst_n            (rst_sync_n),
+      .scan_en          (scan_en),
       .in_valid         (capture_valid[u]),
       .in_product       (capture_product),
       .in_inverse       (capture_inverse),
@@ -782,16 +892,33 @@ module pcp_engine
   assign saturation_count_next = saturation_sum[11] ? 11'h7ff : saturation_sum[10:0];
 
   always_ff @(posedge engine_clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
-      saturation_pending     <= '0;
-      pulse_saturation_count <= 11'd0;
-    end else begin
+    if (!rst_sync_n)
+      saturation_pending <= '0;
+    else
       saturation_pending <= unit_saturated;
-      if (block_take & block_first)
-        pulse_saturation_count <= 11'd0;
-      else
-        pulse_saturation_count <= saturation_count_next;
-    end
+  end
+
+  // The count holds its value while no flag waits, so it loads only to
+  // clear or to add
+  logic saturation_count_load;
+  logic saturation_count_clock;
+
+  assign saturation_count_load = (block_take & block_first) | (|saturation_pending);
+
+  pcp_clock_gate u_saturation_count_gate (
+    .clk         (engine_clk),
+    .enable      (saturation_count_load),
+    .test_enable (scan_en),
+    .gated_clk   (saturation_count_clock)
+  );
+
+  always_ff @(posedge saturation_count_clock or negedge rst_sync_n) begin
+    if (!rst_sync_n)
+      pulse_saturation_count <= 11'd0;
+    else if (block_take & block_first)
+      pulse_saturation_count <= 11'd0;
+    else
+      pulse_saturation_count <= saturation_count_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -865,21 +992,31 @@ module pcp_engine
     end
   end
 
-  always_ff @(posedge engine_clk) begin
-    if (transfer) begin
-      readout_pulse      <= work_pulse;
-      readout_high       <= work_high;
-      readout_first      <= work_first;
-      readout_last       <= work_last;
-      readout_overflow   <= work_overflow;
-      readout_saturation <= pulse_saturation;
-    end
+  logic readout_context_load;
+  logic readout_context_clock;
+
+  assign readout_context_load = transfer;
+
+  pcp_clock_gate u_readout_context_gate (
+    .clk         (engine_clk),
+    .enable      (readout_context_load),
+    .test_enable (scan_en),
+    .gated_clk   (readout_context_clock)
+  );
+
+  always_ff @(posedge readout_context_clock) begin
+    readout_pulse      <= work_pulse;
+    readout_high       <= work_high;
+    readout_first      <= work_first;
+    readout_last       <= work_last;
+    readout_overflow   <= work_overflow;
+    readout_saturation <= pulse_saturation;
   end
 
-  always_ff @(posedge engine_clk or negedge rst_sync_n) begin
+  always_ff @(posedge readout_context_clock or negedge rst_sync_n) begin
     if (!rst_sync_n)
       readout_saturation_count <= 11'd0;
-    else if (transfer)
+    else
       readout_saturation_count <= saturation_count_next;
   end
 
@@ -887,10 +1024,15 @@ module pcp_engine
   // Gate queue
   // ---------------------------------------------------------------------------
 
-  logic [31:0] queue_data  [GATES];
-  logic        queue_first [GATES];
-  logic        queue_last  [GATES];
-  logic        queue_end   [GATES];
+  // The entries are packed, because each has its own clock and synthesis
+  // keeps an unpacked array written on several clocks as a memory. Lint
+  // takes the entries' separate driving blocks for a multiple drive.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [GATES-1:0][31:0] queue_data;
+  logic [GATES-1:0]       queue_first;
+  logic [GATES-1:0]       queue_last;
+  logic [GATES-1:0]       queue_end;
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]  queue_write;
   logic [2:0]  queue_read;
   logic        queue_push;
@@ -899,12 +1041,25 @@ module pcp_engine
   assign gate_pop     = gate_valid & gate_ready;
   assign gate_pop_end = queue_end[queue_read];
 
-  always_ff @(posedge engine_clk) begin
-    if (queue_push) begin
-      queue_data[queue_write]  <= bank_capture[fetch_bank[2]];
-      queue_first[queue_write] <= fetch_first[2];
-      queue_last[queue_write]  <= fetch_last[2];
-      queue_end[queue_write]   <= fetch_end[2];
+  // Entries
+  logic queue_entry_load  [GATES];
+  logic queue_entry_clock [GATES];
+
+  for (genvar i = 0; i < GATES; i++) begin : g_queue_entry
+    assign queue_entry_load[i] = queue_push & (queue_write == 3'(i));
+
+    pcp_clock_gate u_queue_entry_gate (
+      .clk         (engine_clk),
+      .enable      (queue_entry_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_entry_clock[i])
+    );
+
+    always_ff @(posedge queue_entry_clock[i]) begin
+      queue_data[i]  <= bank_capture[fetch_bank[2]];
+      queue_first[i] <= fetch_first[2];
+      queue_last[i]  <= fetch_last[2];
+      queue_end[i]   <= fetch_end[2];
     end
   end
 

@@ -130,9 +130,27 @@ module pcp_framer
     end
   end
 
-  always_ff @(posedge framer_clk) begin
-    if (start_accept)
-      pulse_table[free_pulse] <= pending_config;
+  // Slot clock gates
+  logic [PULSES-1:0] pulse_table_load;
+  logic [PULSES-1:0] pulse_table_clock;
+
+  for (genvar slot = 0; slot < PULSES; slot++) begin : g_pulse_slot
+    pulse_config_t slot_config;
+
+    assign pulse_table_load[slot] = start_accept & (free_pulse == 2'(slot));
+
+    pcp_clock_gate u_pulse_table_gate (
+      .clk         (framer_clk),
+      .enable      (pulse_table_load[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (pulse_table_clock[slot])
+    );
+
+    always_ff @(posedge pulse_table_clock[slot]) begin
+      slot_config <= pending_config;
+    end
+
+    assign pulse_table[slot] = slot_config;
   end
 
   // Only the replica and mask of the block in the passes are read
@@ -268,18 +286,50 @@ module pcp_framer
   // FIFO storage
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge framer_clk) begin
-    if (push) begin
-      fifo_data[fifo_write]     <= sample_data;
-      fifo_start[fifo_write]    <= start_accept;
-      fifo_last[fifo_write]     <= push_last;
-      fifo_overflow[fifo_write] <= push_overflow;
-      fifo_pulse[fifo_write]    <= free_pulse;
+  // Entry clock gates
+  logic [ENTRIES-1:0] fifo_entry_push;
+  logic [ENTRIES-1:0] fifo_entry_mark;
+  logic [ENTRIES-1:0] fifo_entry_load;
+  logic [ENTRIES-1:0] fifo_entry_clock;
+
+  // A push and a mark never fall on one entry, since the tail is the entry
+  // before the write pointer. An open gate without a push is a mark.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_fifo_entry
+    logic [31:0] entry_data;
+    logic        entry_start;
+    logic        entry_last;
+    logic        entry_overflow;
+    logic [1:0]  entry_pulse;
+
+    assign fifo_entry_push[entry] = push & (fifo_write == 5'(entry));
+    assign fifo_entry_mark[entry] = tail_mark & (fifo_tail == 5'(entry));
+    assign fifo_entry_load[entry] = fifo_entry_push[entry] | fifo_entry_mark[entry];
+
+    pcp_clock_gate u_fifo_entry_gate (
+      .clk         (framer_clk),
+      .enable      (fifo_entry_load[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_entry_clock[entry])
+    );
+
+    always_ff @(posedge fifo_entry_clock[entry]) begin
+      if (fifo_entry_push[entry]) begin
+        entry_data     <= sample_data;
+        entry_start    <= start_accept;
+        entry_last     <= push_last;
+        entry_overflow <= push_overflow;
+        entry_pulse    <= free_pulse;
+      end else begin
+        entry_last     <= 1'b1;
+        entry_overflow <= entry_overflow | tail_overflow;
+      end
     end
-    if (tail_mark) begin
-      fifo_last[fifo_tail]     <= 1'b1;
-      fifo_overflow[fifo_tail] <= fifo_overflow[fifo_tail] | tail_overflow;
-    end
+
+    assign fifo_data[entry]     = entry_data;
+    assign fifo_start[entry]    = entry_start;
+    assign fifo_last[entry]     = entry_last;
+    assign fifo_overflow[entry] = entry_overflow;
+    assign fifo_pulse[entry]    = entry_pulse;
   end
 
   always_ff @(posedge framer_clk or negedge rst_sync_n) begin

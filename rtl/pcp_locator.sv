@@ -146,10 +146,36 @@ module pcp_locator
   logic signed [33:0] product_low;
   logic signed [33:0] product_high;
   logic signed [48:0] bound_sum;
-  logic signed [48:0] bound [3];
+  logic signed [48:0] bound0;
+  logic signed [48:0] bound1;
+  logic signed [48:0] bound2;
   logic signed [49:0] after_scaled;
   logic [2:0]         above;
   logic [1:0]         index_next;
+
+  logic               searching;
+  logic               pulse_setting_load;
+  logic               hold_load;
+  logic               pulse_status_load;
+  logic               running_peak_load;
+  logic               after_power_load;
+  logic               result_load;
+  logic               track_peak_load;
+  logic               multiply_load;
+  logic               threshold_product_load;
+  logic               product_load;
+  logic [2:0]         bound_load;
+  logic               pulse_setting_clock;
+  logic               hold_clock;
+  logic               pulse_status_clock;
+  logic               running_peak_clock;
+  logic               after_power_clock;
+  logic               result_clock;
+  logic               track_peak_clock;
+  logic               multiply_clock;
+  logic               threshold_product_clock;
+  logic               product_clock;
+  logic [2:0]         bound_clock;
 
   // ---------------------------------------------------------------------------
   // Clock gate
@@ -173,6 +199,116 @@ module pcp_locator
   );
 
   assign buffer_clock = locator_clock;
+
+  // ---------------------------------------------------------------------------
+  // Bank clock gates
+  // ---------------------------------------------------------------------------
+
+  assign searching              = (state == RUN) || (state == FINISH);
+  assign pulse_setting_load     = (state == IDLE) && gate_valid && gate_first;
+  assign hold_load              = (state == SETUP);
+  assign pulse_status_load      = (state == SETUP) || ((state == RUN) && accept && gate_last);
+  assign running_peak_load      = searching && peak_update;
+  assign after_power_load       = searching && power_valid && !peak_update && need_after;
+  assign result_load            = (state == SETUP) || (searching && power_valid && power_decision);
+  assign track_peak_load        = searching && power_valid && power_decision && found_next;
+  assign multiply_load          = peak_update || (multiply_left != 2'd0);
+  assign threshold_product_load = (multiply_left != 2'd0);
+  assign product_load           = product_valid;
+  assign bound_load[0]          = half_valid && (half_select == 2'd0);
+  assign bound_load[1]          = half_valid && (half_select == 2'd1);
+  assign bound_load[2]          = half_valid && half_select[1];
+
+  pcp_clock_gate u_pulse_setting_gate (
+    .clk         (locator_clock),
+    .enable      (pulse_setting_load),
+    .test_enable (scan_en),
+    .gated_clk   (pulse_setting_clock)
+  );
+
+  pcp_clock_gate u_hold_gate (
+    .clk         (locator_clock),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clock)
+  );
+
+  pcp_clock_gate u_pulse_status_gate (
+    .clk         (locator_clock),
+    .enable      (pulse_status_load),
+    .test_enable (scan_en),
+    .gated_clk   (pulse_status_clock)
+  );
+
+  pcp_clock_gate u_running_peak_gate (
+    .clk         (locator_clock),
+    .enable      (running_peak_load),
+    .test_enable (scan_en),
+    .gated_clk   (running_peak_clock)
+  );
+
+  pcp_clock_gate u_after_power_gate (
+    .clk         (locator_clock),
+    .enable      (after_power_load),
+    .test_enable (scan_en),
+    .gated_clk   (after_power_clock)
+  );
+
+  pcp_clock_gate u_result_gate (
+    .clk         (locator_clock),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clock)
+  );
+
+  pcp_clock_gate u_track_peak_gate (
+    .clk         (locator_clock),
+    .enable      (track_peak_load),
+    .test_enable (scan_en),
+    .gated_clk   (track_peak_clock)
+  );
+
+  pcp_clock_gate u_multiply_gate (
+    .clk         (locator_clock),
+    .enable      (multiply_load),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clock)
+  );
+
+  pcp_clock_gate u_threshold_product_gate (
+    .clk         (locator_clock),
+    .enable      (threshold_product_load),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_product_clock)
+  );
+
+  pcp_clock_gate u_product_gate (
+    .clk         (locator_clock),
+    .enable      (product_load),
+    .test_enable (scan_en),
+    .gated_clk   (product_clock)
+  );
+
+  pcp_clock_gate u_bound0_gate (
+    .clk         (locator_clock),
+    .enable      (bound_load[0]),
+    .test_enable (scan_en),
+    .gated_clk   (bound_clock[0])
+  );
+
+  pcp_clock_gate u_bound1_gate (
+    .clk         (locator_clock),
+    .enable      (bound_load[1]),
+    .test_enable (scan_en),
+    .gated_clk   (bound_clock[1])
+  );
+
+  pcp_clock_gate u_bound2_gate (
+    .clk         (locator_clock),
+    .enable      (bound_load[2]),
+    .test_enable (scan_en),
+    .gated_clk   (bound_clock[2])
+  );
 
   // ---------------------------------------------------------------------------
   // Window position of the next gate
@@ -215,29 +351,18 @@ module pcp_locator
 
   always_ff @(posedge locator_clock or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      state            <= IDLE;
-      window_start     <= 16'd0;
-      window_width     <= 8'd0;
-      subtract         <= 1'b0;
-      pulse_number     <= 16'd0;
-      threshold[0]     <= 16'sd0;
-      threshold[1]     <= 16'sd0;
-      threshold[2]     <= 16'sd0;
-      hold_start       <= 16'd0;
-      hold_enable      <= 1'b0;
-      to_window        <= 16'd0;
-      window_left      <= 8'd0;
-      window_position  <= 8'd0;
-      window_closed    <= 1'b0;
-      gate_count       <= 16'd0;
-      write_pointer    <= 9'd0;
-      buffer_write     <= 1'b0;
-      in_valid         <= 1'b0;
-      in_candidate     <= 1'b0;
-      in_decision      <= 1'b0;
-      in_length        <= 8'd0;
-      pulse_overflow   <= 1'b0;
-      pulse_saturation <= 1'b0;
+      state           <= IDLE;
+      to_window       <= 16'd0;
+      window_left     <= 8'd0;
+      window_position <= 8'd0;
+      window_closed   <= 1'b0;
+      gate_count      <= 16'd0;
+      write_pointer   <= 9'd0;
+      buffer_write    <= 1'b0;
+      in_valid        <= 1'b0;
+      in_candidate    <= 1'b0;
+      in_decision     <= 1'b0;
+      in_length       <= 8'd0;
     end else begin
       buffer_write <= accept;
       in_valid     <= accept;
@@ -245,28 +370,17 @@ module pcp_locator
       case (state)
         IDLE: begin
           if (gate_valid && gate_first) begin
-            window_start <= tracked ? tracked_start : gate_config.window_start;
-            window_width <= (gate_config.window_width > WINDOW_LIMIT) ? WINDOW_LIMIT : gate_config.window_width;
-            subtract     <= gate_config.subtract;
-            pulse_number <= gate_config.pulse_number;
-            threshold[0] <= gate_config.threshold0;
-            threshold[1] <= gate_config.threshold1;
-            threshold[2] <= gate_config.threshold2;
-            state        <= SETUP;
+            state <= SETUP;
           end
         end
 
         SETUP: begin
-          hold_start       <= (window_start >= CORRECTED_BEFORE) ? window_start - CORRECTED_BEFORE : 16'd0;
-          hold_enable      <= (window_width != 8'd0);
-          to_window        <= window_start;
-          window_left      <= window_width;
-          window_position  <= 8'd0;
-          window_closed    <= 1'b0;
-          gate_count       <= 16'd0;
-          pulse_overflow   <= 1'b0;
-          pulse_saturation <= 1'b0;
-          state            <= RUN;
+          to_window       <= window_start;
+          window_left     <= window_width;
+          window_position <= 8'd0;
+          window_closed   <= 1'b0;
+          gate_count      <= 16'd0;
+          state           <= RUN;
         end
 
         RUN: begin
@@ -289,9 +403,7 @@ module pcp_locator
             end
 
             if (gate_last) begin
-              pulse_overflow   <= gate_overflow;
-              pulse_saturation <= gate_saturation;
-              state            <= FINISH;
+              state <= FINISH;
             end
           end
         end
@@ -309,13 +421,51 @@ module pcp_locator
     end
   end
 
-  // Saturation count of the pulse, taken with its flag
-  always_ff @(posedge locator_clock or negedge rst_sync_n) begin
+  // Settings of the pulse
+  always_ff @(posedge pulse_setting_clock or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
+      window_start <= 16'd0;
+      window_width <= 8'd0;
+      subtract     <= 1'b0;
+      pulse_number <= 16'd0;
+      threshold[0] <= 16'sd0;
+      threshold[1] <= 16'sd0;
+      threshold[2] <= 16'sd0;
+    end else begin
+      window_start <= tracked ? tracked_start : gate_config.window_start;
+      window_width <= (gate_config.window_width > WINDOW_LIMIT) ? WINDOW_LIMIT : gate_config.window_width;
+      subtract     <= gate_config.subtract;
+      pulse_number <= gate_config.pulse_number;
+      threshold[0] <= gate_config.threshold0;
+      threshold[1] <= gate_config.threshold1;
+      threshold[2] <= gate_config.threshold2;
+    end
+  end
+
+  // Hold point of the pulse
+  always_ff @(posedge hold_clock or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      hold_start  <= 16'd0;
+      hold_enable <= 1'b0;
+    end else begin
+      hold_start  <= (window_start >= CORRECTED_BEFORE) ? window_start - CORRECTED_BEFORE : 16'd0;
+      hold_enable <= (window_width != 8'd0);
+    end
+  end
+
+  // Overflow and saturation of the pulse, taken with its last gate
+  always_ff @(posedge pulse_status_clock or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      pulse_overflow         <= 1'b0;
+      pulse_saturation       <= 1'b0;
       pulse_saturation_count <= 11'd0;
     end else if (state == SETUP) begin
+      pulse_overflow         <= 1'b0;
+      pulse_saturation       <= 1'b0;
       pulse_saturation_count <= 11'd0;
-    end else if ((state == RUN) && accept && gate_last) begin
+    end else begin
+      pulse_overflow         <= gate_overflow;
+      pulse_saturation       <= gate_saturation;
       pulse_saturation_count <= gate_saturation_count;
     end
   end
@@ -430,78 +580,100 @@ module pcp_locator
   // ready before the last window gate arrives.
   assign after_scaled = $signed({3'b000, after_next, 15'd0});
 
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      above[k] = (after_scaled >= 50'(bound[k]));
-    end
-  end
+  assign above[0] = (after_scaled >= 50'(bound0));
+  assign above[1] = (after_scaled >= 50'(bound1));
+  assign above[2] = (after_scaled >= 50'(bound2));
 
   assign index_next = 2'(above[0]) + 2'(above[1]) + 2'(above[2]);
 
   always_ff @(posedge locator_clock or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      track_valid        <= 1'b0;
-      track_peak         <= 16'd0;
-      track_index        <= 16'd0;
-      peak_valid         <= 1'b0;
-      peak_gate          <= 16'd0;
-      peak_value         <= 32'd0;
-      peak_power         <= 32'd0;
-      peak_release_limit <= 16'd0;
-      correction_start   <= 6'd0;
-      previous_power     <= 32'd0;
-      before_power       <= 32'd0;
-      after_power        <= 32'd0;
-      need_after         <= 1'b0;
-      decided            <= 1'b0;
-      surface_found      <= 1'b0;
-      correct            <= 1'b0;
-      offset_index       <= 2'd0;
-      window_length      <= 8'd0;
+      track_valid    <= 1'b0;
+      track_index    <= 16'd0;
+      peak_valid     <= 1'b0;
+      previous_power <= 32'd0;
+      need_after     <= 1'b0;
     end else if (state == IDLE) begin
       if (gate_valid && gate_first && gate_config.first) begin
         track_valid <= 1'b0;
       end
     end else if (state == SETUP) begin
-      track_index   <= 16'd0;
-      peak_valid    <= 1'b0;
-      need_after    <= 1'b0;
-      decided       <= 1'b0;
-      surface_found <= 1'b0;
-      correct       <= 1'b0;
-      offset_index  <= 2'd0;
-      window_length <= 8'd0;
+      track_index <= 16'd0;
+      peak_valid  <= 1'b0;
+      need_after  <= 1'b0;
     end else if (power_valid) begin
       previous_power <= power_value;
       track_index    <= track_index + 16'd1;
 
       if (peak_update) begin
-        peak_valid         <= 1'b1;
-        peak_gate          <= track_index;
-        peak_value         <= power_data;
-        peak_power         <= power_value;
-        peak_release_limit <= (track_index >= CORRECTED_BEFORE) ? track_index - CORRECTED_BEFORE : 16'd0;
-        correction_start   <= (track_index < CORRECTED_BEFORE) ? 6'(CORRECTED_BEFORE - track_index) : 6'd0;
-        before_power       <= previous_power;
-        need_after         <= 1'b1;
+        peak_valid <= 1'b1;
+        need_after <= 1'b1;
       end else if (need_after) begin
-        after_power <= power_value;
-        need_after  <= 1'b0;
+        need_after <= 1'b0;
       end
 
+      // A pulse without a surface sends the next window back to WIN_START
       if (power_decision) begin
-        decided       <= 1'b1;
-        window_length <= power_length;
-        surface_found <= found_next;
-        correct       <= found_next && subtract;
-        offset_index  <= found_next ? index_next : 2'd0;
-
-        // A pulse without a surface sends the next window back to WIN_START
         track_valid <= found_next;
-        if (found_next) begin
-          track_peak <= peak_gate;
-        end
       end
+    end
+  end
+
+  // Running peak and its neighbors
+  always_ff @(posedge running_peak_clock or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      peak_gate          <= 16'd0;
+      peak_value         <= 32'd0;
+      peak_power         <= 32'd0;
+      peak_release_limit <= 16'd0;
+      correction_start   <= 6'd0;
+      before_power       <= 32'd0;
+    end else begin
+      peak_gate          <= track_index;
+      peak_value         <= power_data;
+      peak_power         <= power_value;
+      peak_release_limit <= (track_index >= CORRECTED_BEFORE) ? track_index - CORRECTED_BEFORE : 16'd0;
+      correction_start   <= (track_index < CORRECTED_BEFORE) ? 6'(CORRECTED_BEFORE - track_index) : 6'd0;
+      before_power       <= previous_power;
+    end
+  end
+
+  always_ff @(posedge after_power_clock or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      after_power <= 32'd0;
+    end else begin
+      after_power <= power_value;
+    end
+  end
+
+  // Decision of the pulse
+  always_ff @(posedge result_clock or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      decided       <= 1'b0;
+      surface_found <= 1'b0;
+      correct       <= 1'b0;
+      offset_index  <= 2'd0;
+      window_length <= 8'd0;
+    end else if (state == SETUP) begin
+      decided       <= 1'b0;
+      surface_found <= 1'b0;
+      correct       <= 1'b0;
+      offset_index  <= 2'd0;
+      window_length <= 8'd0;
+    end else begin
+      decided       <= 1'b1;
+      window_length <= power_length;
+      surface_found <= found_next;
+      correct       <= found_next && subtract;
+      offset_index  <= found_next ? index_next : 2'd0;
+    end
+  end
+
+  always_ff @(posedge track_peak_clock or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      track_peak <= 16'd0;
+    end else begin
+      track_peak <= peak_gate;
     end
   end
 
@@ -521,57 +693,59 @@ module pcp_locator
 
   always_ff @(posedge locator_clock or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      multiply_left      <= 2'd0;
-      multiply_select    <= 2'd0;
-      multiply_threshold <= 16'sd0;
-      product_valid      <= 1'b0;
-      product_select     <= 2'd0;
-      half_valid         <= 1'b0;
-      half_select        <= 2'd0;
+      product_valid  <= 1'b0;
+      product_select <= 2'd0;
+      half_valid     <= 1'b0;
+      half_select    <= 2'd0;
     end else begin
       product_valid  <= (multiply_left != 2'd0);
       product_select <= multiply_select;
       half_valid     <= product_valid;
       half_select    <= product_select;
-      if (peak_update) begin
-        multiply_left      <= 2'd3;
-        multiply_select    <= 2'd0;
-        multiply_threshold <= threshold[0];
-      end else if (multiply_left != 2'd0) begin
-        multiply_left      <= multiply_left - 2'd1;
-        multiply_select    <= multiply_select + 2'd1;
-        multiply_threshold <= (multiply_select == 2'd0) ? threshold[1] : threshold[2];
-      end
     end
   end
 
-  always_ff @(posedge locator_clock) begin
-    if (multiply_left != 2'd0) begin
-      for (int k = 0; k < 4; k++) begin
-        threshold_product[k] <= multiply_threshold * $signed({1'b0, peak_power[8*k +: 8]});
-      end
+  always_ff @(posedge multiply_clock or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      multiply_left      <= 2'd0;
+      multiply_select    <= 2'd0;
+      multiply_threshold <= 16'sd0;
+    end else if (peak_update) begin
+      multiply_left      <= 2'd3;
+      multiply_select    <= 2'd0;
+      multiply_threshold <= threshold[0];
+    end else begin
+      multiply_left      <= multiply_left - 2'd1;
+      multiply_select    <= multiply_select + 2'd1;
+      multiply_threshold <= (multiply_select == 2'd0) ? threshold[1] : threshold[2];
     end
   end
 
-  always_ff @(posedge locator_clock) begin
-    if (product_valid) begin
-      product_low  <= 34'(threshold_product[0]) + (34'(threshold_product[1]) <<< 8);
-      product_high <= 34'(threshold_product[2]) + (34'(threshold_product[3]) <<< 8);
+  always_ff @(posedge threshold_product_clock) begin
+    for (int k = 0; k < 4; k++) begin
+      threshold_product[k] <= multiply_threshold * $signed({1'b0, peak_power[8*k +: 8]});
     end
+  end
+
+  always_ff @(posedge product_clock) begin
+    product_low  <= 34'(threshold_product[0]) + (34'(threshold_product[1]) <<< 8);
+    product_high <= 34'(threshold_product[2]) + (34'(threshold_product[3]) <<< 8);
   end
 
   assign bound_sum = 49'(product_low)
                    + (49'(product_high) <<< 16)
                    + $signed({2'b00, before_power, 15'd0});
 
-  always_ff @(posedge locator_clock) begin
-    if (half_valid) begin
-      case (half_select)
-        2'd0:    bound[0] <= bound_sum;
-        2'd1:    bound[1] <= bound_sum;
-        default: bound[2] <= bound_sum;
-      endcase
-    end
+  always_ff @(posedge bound_clock[0]) begin
+    bound0 <= bound_sum;
+  end
+
+  always_ff @(posedge bound_clock[1]) begin
+    bound1 <= bound_sum;
+  end
+
+  always_ff @(posedge bound_clock[2]) begin
+    bound2 <= bound_sum;
   end
 
 endmodule

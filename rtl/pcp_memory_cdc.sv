@@ -3,6 +3,8 @@
 // ---------------------------------------------------------------------------
 
 module pcp_memory_cdc (
+  input  logic        scan_en,
+
   // Fabric side
   input  logic        hclk,
   input  logic        hresetn,
@@ -52,13 +54,23 @@ module pcp_memory_cdc (
   // ===========================================================================
 
   // Request hold registers, never reset
-  always_ff @(posedge hclk) begin
-    if (fabric_start) begin
-      held_write      <= fabric_write;
-      held_replica    <= fabric_replica;
-      held_address    <= fabric_address;
-      held_write_data <= fabric_write_data;
-    end
+  logic held_request_load;
+  logic held_request_clock;
+
+  assign held_request_load = fabric_start;
+
+  pcp_clock_gate u_held_request_gate (
+    .clk         (hclk),
+    .enable      (held_request_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_request_clock)
+  );
+
+  always_ff @(posedge held_request_clock) begin
+    held_write      <= fabric_write;
+    held_replica    <= fabric_replica;
+    held_address    <= fabric_address;
+    held_write_data <= fabric_write_data;
   end
 
   pcp_handshake_source u_source (
@@ -98,12 +110,22 @@ module pcp_memory_cdc (
 
   // Request copy, never reset, so a write is done with its own address
   // and data whatever the fabric does meanwhile
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      memory_write      <= held_write;
-      memory_address    <= held_address;
-      memory_write_data <= held_write_data;
-    end
+  logic memory_request_load;
+  logic memory_request_clock;
+
+  assign memory_request_load = capture;
+
+  pcp_clock_gate u_memory_request_gate (
+    .clk         (clk),
+    .enable      (memory_request_load),
+    .test_enable (scan_en),
+    .gated_clk   (memory_request_clock)
+  );
+
+  always_ff @(posedge memory_request_clock) begin
+    memory_write      <= held_write;
+    memory_address    <= held_address;
+    memory_write_data <= held_write_data;
   end
 
   // Request levels, held until done
@@ -129,10 +151,21 @@ module pcp_memory_cdc (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (done) begin
-      response_data <= replica_request ? replica_read_data : template_read_data;
-    end
+  // Response data
+  logic response_data_load;
+  logic response_data_clock;
+
+  assign response_data_load = done;
+
+  pcp_clock_gate u_response_data_gate (
+    .clk         (clk),
+    .enable      (response_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (response_data_clock)
+  );
+
+  always_ff @(posedge response_data_clock) begin
+    response_data <= replica_request ? replica_read_data : template_read_data;
   end
 
 endmodule

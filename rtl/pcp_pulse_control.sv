@@ -7,6 +7,7 @@ module pcp_pulse_control
 (
   input  logic          clk,
   input  logic          rst_sync_n,
+  input  logic          scan_en,
   input  logic          pulse_strobe,
   input  shadow_t       shadow,
   input  logic          shadow_valid,
@@ -39,10 +40,23 @@ module pcp_pulse_control
   assign accepted   = strobe && shadow_valid;
   assign next_count = strobe_count + 16'd1;
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  // Strobe count
+  logic strobe_count_load;
+  logic strobe_count_clock;
+
+  assign strobe_count_load = accepted;
+
+  pcp_clock_gate u_strobe_count_gate (
+    .clk         (clk),
+    .enable      (strobe_count_load),
+    .test_enable (scan_en),
+    .gated_clk   (strobe_count_clock)
+  );
+
+  always_ff @(posedge strobe_count_clock or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       strobe_count <= '0;
-    end else if (accepted) begin
+    end else begin
       strobe_count <= next_count;
     end
   end
@@ -74,10 +88,23 @@ module pcp_pulse_control
     end
   end
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  // Held set
+  logic held_config_load;
+  logic held_config_clock;
+
+  assign held_config_load = accepted && shadow.enable;
+
+  pcp_clock_gate u_held_config_gate (
+    .clk         (clk),
+    .enable      (held_config_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_config_clock)
+  );
+
+  always_ff @(posedge held_config_clock or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       held_config <= '0;
-    end else if (accepted && shadow.enable) begin
+    end else begin
       held_config.pulse_number   <= next_count;
       held_config.replica_select <= shadow.replica_select;
       held_config.subtract       <= shadow.subtract;

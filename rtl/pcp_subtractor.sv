@@ -60,7 +60,6 @@ module pcp_subtractor (
   localparam logic [2:0]  RECORD_WORDS   = 3'd5;
   localparam logic [2:0]  RESET_WORD     = 3'd5;
   localparam logic [31:0] RESET_RECORD   = 32'h0010_0000;
-  localparam int          STORE_DEPTH    = 8;
 
   // Word of the output queue
   typedef struct packed {
@@ -146,12 +145,32 @@ module pcp_subtractor (
   entry_t             head_source;
   logic               head_free;
   logic               store_empty;
-  entry_t             store [STORE_DEPTH];
+  entry_t             store_entry0;
+  entry_t             store_entry1;
+  entry_t             store_entry2;
+  entry_t             store_entry3;
+  entry_t             store_entry4;
+  entry_t             store_entry5;
+  entry_t             store_entry6;
+  entry_t             store_entry7;
+  entry_t             store_head;
   logic [2:0]         store_read;
   logic [2:0]         store_write;
   logic [3:0]         store_count;
   logic               head_pulse_end;
   logic               overrun;
+  logic               store_push;
+
+  logic               template_address_load;
+  logic               template_write_data_load;
+  logic               template_operand_load;
+  logic               clutter_product_load;
+  logic [7:0]         store_entry_load;
+  logic               template_address_clock;
+  logic               template_write_data_clock;
+  logic               template_operand_clock;
+  logic               clutter_product_clock;
+  logic [7:0]         store_entry_clock;
 
   // ---------------------------------------------------------------------------
   // Clock gate
@@ -173,6 +192,107 @@ module pcp_subtractor (
     .enable      (clock_enable),
     .test_enable (scan_en),
     .gated_clk   (subtractor_clock)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Bank clock gates
+  // ---------------------------------------------------------------------------
+
+  assign template_address_load    = issue_template || memory_issue;
+  assign template_write_data_load = memory_issue;
+  assign template_operand_load    = slot_corrected[2];
+  assign clutter_product_load     = slot_corrected[3];
+  assign store_entry_load[0]      = store_push && (store_write == 3'd0);
+  assign store_entry_load[1]      = store_push && (store_write == 3'd1);
+  assign store_entry_load[2]      = store_push && (store_write == 3'd2);
+  assign store_entry_load[3]      = store_push && (store_write == 3'd3);
+  assign store_entry_load[4]      = store_push && (store_write == 3'd4);
+  assign store_entry_load[5]      = store_push && (store_write == 3'd5);
+  assign store_entry_load[6]      = store_push && (store_write == 3'd6);
+  assign store_entry_load[7]      = store_push && (store_write == 3'd7);
+
+  pcp_clock_gate u_template_address_gate (
+    .clk         (subtractor_clock),
+    .enable      (template_address_load),
+    .test_enable (scan_en),
+    .gated_clk   (template_address_clock)
+  );
+
+  pcp_clock_gate u_template_write_data_gate (
+    .clk         (subtractor_clock),
+    .enable      (template_write_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (template_write_data_clock)
+  );
+
+  pcp_clock_gate u_template_operand_gate (
+    .clk         (subtractor_clock),
+    .enable      (template_operand_load),
+    .test_enable (scan_en),
+    .gated_clk   (template_operand_clock)
+  );
+
+  pcp_clock_gate u_clutter_product_gate (
+    .clk         (subtractor_clock),
+    .enable      (clutter_product_load),
+    .test_enable (scan_en),
+    .gated_clk   (clutter_product_clock)
+  );
+
+  pcp_clock_gate u_store_entry0_gate (
+    .clk         (subtractor_clock),
+    .enable      (store_entry_load[0]),
+    .test_enable (scan_en),
+    .gated_clk   (store_entry_clock[0])
+  );
+
+  pcp_clock_gate u_store_entry1_gate (
+    .clk         (subtractor_clock),
+    .enable      (store_entry_load[1]),
+    .test_enable (scan_en),
+    .gated_clk   (store_entry_clock[1])
+  );
+
+  pcp_clock_gate u_store_entry2_gate (
+    .clk         (subtractor_clock),
+    .enable      (store_entry_load[2]),
+    .test_enable (scan_en),
+    .gated_clk   (store_entry_clock[2])
+  );
+
+  pcp_clock_gate u_store_entry3_gate (
+    .clk         (subtractor_clock),
+    .enable      (store_entry_load[3]),
+    .test_enable (scan_en),
+    .gated_clk   (store_entry_clock[3])
+  );
+
+  pcp_clock_gate u_store_entry4_gate (
+    .clk         (subtractor_clock),
+    .enable      (store_entry_load[4]),
+    .test_enable (scan_en),
+    .gated_clk   (store_entry_clock[4])
+  );
+
+  pcp_clock_gate u_store_entry5_gate (
+    .clk         (subtractor_clock),
+    .enable      (store_entry_load[5]),
+    .test_enable (scan_en),
+    .gated_clk   (store_entry_clock[5])
+  );
+
+  pcp_clock_gate u_store_entry6_gate (
+    .clk         (subtractor_clock),
+    .enable      (store_entry_load[6]),
+    .test_enable (scan_en),
+    .gated_clk   (store_entry_clock[6])
+  );
+
+  pcp_clock_gate u_store_entry7_gate (
+    .clk         (subtractor_clock),
+    .enable      (store_entry_load[7]),
+    .test_enable (scan_en),
+    .gated_clk   (store_entry_clock[7])
   );
 
   // ---------------------------------------------------------------------------
@@ -299,13 +419,16 @@ module pcp_subtractor (
     end
   end
 
-  always_ff @(posedge subtractor_clock) begin
+  always_ff @(posedge template_address_clock) begin
     if (issue_template) begin
       template_address <= {offset_index, correction_offset[5:0]};
-    end else if (memory_issue) begin
-      template_address    <= memory_address[7:0];
-      template_write_data <= memory_write_data;
+    end else begin
+      template_address <= memory_address[7:0];
     end
+  end
+
+  always_ff @(posedge template_write_data_clock) begin
+    template_write_data <= memory_write_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -357,24 +480,20 @@ module pcp_subtractor (
   assign template_q = template_operand[31:16];
 
   // Operand transport from the template macro edge
-  always_ff @(posedge subtractor_clock) begin
-    if (slot_corrected[2]) begin
-      template_operand <= template_read_data;
-    end
+  always_ff @(posedge template_operand_clock) begin
+    template_operand <= template_read_data;
   end
 
   // Each product is split at the byte of the template part
-  always_ff @(posedge subtractor_clock) begin
-    if (slot_corrected[3]) begin
-      product_ii_low  <= value_i * $signed({1'b0, template_i[7:0]});
-      product_ii_high <= value_i * $signed(template_i[15:8]);
-      product_qq_low  <= value_q * $signed({1'b0, template_q[7:0]});
-      product_qq_high <= value_q * $signed(template_q[15:8]);
-      product_iq_low  <= value_i * $signed({1'b0, template_q[7:0]});
-      product_iq_high <= value_i * $signed(template_q[15:8]);
-      product_qi_low  <= value_q * $signed({1'b0, template_i[7:0]});
-      product_qi_high <= value_q * $signed(template_i[15:8]);
-    end
+  always_ff @(posedge clutter_product_clock) begin
+    product_ii_low  <= value_i * $signed({1'b0, template_i[7:0]});
+    product_ii_high <= value_i * $signed(template_i[15:8]);
+    product_qq_low  <= value_q * $signed({1'b0, template_q[7:0]});
+    product_qq_high <= value_q * $signed(template_q[15:8]);
+    product_iq_low  <= value_i * $signed({1'b0, template_q[7:0]});
+    product_iq_high <= value_i * $signed(template_q[15:8]);
+    product_qi_low  <= value_q * $signed({1'b0, template_i[7:0]});
+    product_qi_high <= value_q * $signed(template_i[15:8]);
   end
 
   // A gate that is not corrected takes a zero product
@@ -486,7 +605,21 @@ module pcp_subtractor (
 
   assign store_empty = (store_count == 4'd0);
   assign head_free   = !m_axis_tvalid || m_axis_tready;
-  assign head_source = store_empty ? landing : store[store_read];
+  always_comb begin
+    case (store_read)
+      3'd0:    store_head = store_entry0;
+      3'd1:    store_head = store_entry1;
+      3'd2:    store_head = store_entry2;
+      3'd3:    store_head = store_entry3;
+      3'd4:    store_head = store_entry4;
+      3'd5:    store_head = store_entry5;
+      3'd6:    store_head = store_entry6;
+      default: store_head = store_entry7;
+    endcase
+  end
+
+  assign head_source = store_empty ? landing : store_head;
+  assign store_push  = slot_valid[5] && !(head_free && store_empty);
 
   // The overrun flag is taken when the first record word is offered
   assign overrun = head_source.first_record && (strobe_count != pulse_number);
@@ -519,20 +652,46 @@ module pcp_subtractor (
         store_read <= store_read + 3'd1;
       end
 
-      if (slot_valid[5] && !(head_free && store_empty)) begin
+      if (store_push) begin
         store_write <= store_write + 3'd1;
       end
 
       store_count <= store_count
-                   + 4'(slot_valid[5] && !(head_free && store_empty))
+                   + 4'(store_push)
                    - 4'(head_free && !store_empty);
     end
   end
 
-  always_ff @(posedge subtractor_clock) begin
-    if (slot_valid[5] && !(head_free && store_empty)) begin
-      store[store_write] <= landing;
-    end
+  always_ff @(posedge store_entry_clock[0]) begin
+    store_entry0 <= landing;
+  end
+
+  always_ff @(posedge store_entry_clock[1]) begin
+    store_entry1 <= landing;
+  end
+
+  always_ff @(posedge store_entry_clock[2]) begin
+    store_entry2 <= landing;
+  end
+
+  always_ff @(posedge store_entry_clock[3]) begin
+    store_entry3 <= landing;
+  end
+
+  always_ff @(posedge store_entry_clock[4]) begin
+    store_entry4 <= landing;
+  end
+
+  always_ff @(posedge store_entry_clock[5]) begin
+    store_entry5 <= landing;
+  end
+
+  always_ff @(posedge store_entry_clock[6]) begin
+    store_entry6 <= landing;
+  end
+
+  always_ff @(posedge store_entry_clock[7]) begin
+    store_entry7 <= landing;
   end
 
 endmodule

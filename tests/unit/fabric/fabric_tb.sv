@@ -118,6 +118,7 @@ module fabric_tb;
   assign compute_in_reset = !compute_running;
 
   pcp_ahb_slave u_ahb_slave (
+    .scan_en (1'b0),
     .hclk              (hclk),
     .hresetn           (hresetn),
     .hsel              (hsel),
@@ -146,6 +147,7 @@ module fabric_tb;
   );
 
   pcp_config_cdc u_config_cdc (
+    .scan_en (1'b0),
     .hclk             (hclk),
     .hresetn          (hresetn),
     .compute_in_reset (compute_in_reset),
@@ -159,6 +161,7 @@ module fabric_tb;
   );
 
   pcp_memory_cdc u_memory_cdc (
+    .scan_en (1'b0),
     .hclk               (hclk),
     .hresetn            (hresetn),
     .compute_in_reset   (compute_in_reset),
@@ -199,6 +202,7 @@ module fabric_tb;
   );
 
   pcp_pulse_control u_pulse_control (
+    .scan_en (1'b0),
     .clk            (clk),
     .rst_sync_n     (rst_sync_n),
     .pulse_strobe   (pulse_strobe),
@@ -231,6 +235,7 @@ module fabric_tb;
   logic [31:0] solo_memory_write_data;
 
   pcp_ahb_slave u_solo_slave (
+    .scan_en (1'b0),
     .hclk              (hclk),
     .hresetn           (hresetn),
     .hsel              (solo_hsel),

@@ -11,7 +11,7 @@ mkdir -p "$build"
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module fabric_tb -Mdir "$build" -o fabric_tb \
-  rtl/pcp_pkg.sv rtl/pcp_sync.sv rtl/pcp_reset_sync.sv \
+  rtl/pcp_pkg.sv rtl/pcp_clock_gate.sv tb/models/sg13g2_slgcp_1.v rtl/pcp_sync.sv rtl/pcp_reset_sync.sv \
   rtl/pcp_handshake_source.sv rtl/pcp_handshake_destination.sv \
   rtl/pcp_ahb_slave.sv rtl/pcp_config_cdc.sv rtl/pcp_memory_cdc.sv \
   rtl/pcp_status_cdc.sv rtl/pcp_pulse_control.sv \
