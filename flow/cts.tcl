@@ -45,6 +45,8 @@ clock_tree_synthesis \
     -sink_clustering_size         $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_span \
     -distance_between_buffers     $clock_buffer_span \
+    -sink_clustering_buffer       $clock_sink_buffer \
+    -tree_buf                     $clock_tree_buffer \
     -repair_clock_nets \
     -dont_use_dummy_load
 

@@ -13,7 +13,13 @@ set corner    slow_1p08V_125C
 
 set tech_lef     $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef     $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set cell_lib     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+
+# Cell Liberty from the platform, as the sign-off times with it (revision
+# 0.1.3). The kit's own copy (0.1.4) has 6 to 10% more input capacitance
+# and 4 to 8% slower logic at the slow corner, and read the routed block of
+# release 1.0 0.30 ns worse than the sign-off on the same extraction
+set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_lib     $cell_lib_dir/sg13g2_stdcell_$corner.lib
 set sram_masters {
     RM_IHPSG13_2P_256x32_c2_bm_bist
     RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -159,6 +165,13 @@ set scan_out_buffer  sg13g2_buf_2
 # Liberty gives every cell a fanout limit of 8, which binds the tree too
 set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer   sg13g2_buf_16
+
+# Left to itself the tree builder takes sg13g2_buf_16 for every buffer,
+# whose 17 fF input and own internal power made the tree 23.8 mW of the
+# 63.6 mW of release 1.1. Leaves of eight clock pins need no more than
+# sg13g2_buf_4, and the branches above them sg13g2_buf_8.
+set clock_sink_buffer   sg13g2_buf_4
+set clock_tree_buffer   sg13g2_buf_8
 set clock_cluster_size  8
 set clock_cluster_span  60.0
 set clock_buffer_span   100.0

@@ -21,7 +21,7 @@ proc read_libraries {{names {}}} {
     define_corners {*}$names
     foreach name $names {
         lassign [corner_views $name] cell_corner sram_corner
-        read_liberty -corner $name $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+        read_liberty -corner $name $::cell_lib_dir/sg13g2_stdcell_$cell_corner.lib
         foreach master $::sram_masters {
             read_liberty -corner $name $::kit/sg13g2_sram/lib/${master}_$sram_corner.lib
         }

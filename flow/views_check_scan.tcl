@@ -423,7 +423,7 @@ if {$view ne "lef"} {
     if {![file readable $liberty]} {
         error "views check: $liberty is missing"
     }
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+    read_liberty $cell_lib_dir/sg13g2_stdcell_$cell_corner.lib
     read_quietly [list read_liberty $liberty]
 
     set cell [get_lib_cells -quiet $library/$design]
