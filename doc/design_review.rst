@@ -238,3 +238,61 @@ release reads a record of the other.
        cycle in which it is formed, and the engine's count of a pulse is
        taken at the transfer of its last block.
      - bench saturation (pulses A1 and A2, B1 and B2); check_saturation.sh
+
+5 Change of release 1.2
+=======================
+
+The clock gating of release 1.2 (Harlech-PCP specification, sections 3.1
+and 6.6) was reviewed once, by a reader with no part in it, who had the
+requirements and the plan of the change: banks, gates and enables, scan,
+resets, crossings and SRAM enables. The reader also ran the 1.1 and 1.2
+RTL side by side on the same random stimulus, with random resets of each
+domain alone and together, and compared every port. Over more than 2,000
+resets of each domain no port differed. The faults shown are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - The clock pins of the input buffer's ports and of the replica sat
+       behind new gates shared with their capture registers. The clock
+       stage then finds no tap on such a gate's tree that arrives 0.5 ns
+       before the registers that drive and capture the macro, because the
+       gate's own output already arrives after that target, and it stops
+       (no tap on the tree of ``u_engine.input_a_clock`` before 2.685 ns).
+       The plan's two rules on SRAM clock pins cannot both hold there.
+     - serious
+     - The three gates were removed. The pins and their capture registers
+       are on ``engine_clk`` as in 1.1. A macro draws no clock-pin power
+       while its enables are low, so only the capture registers' clock
+       power is given up (about 1 mW).
+     - run flow-1.2-a (the failure); the clock stage of the next 1.2 run
+       and its SRAM clock report, not yet run
+   * - 23
+     - Bank flops that lost their enable feedback now drive a single data
+       pin, among them the crossing sources ``committed``, ``held_shadow``
+       and the memory request hold. The stitcher let chain 7 end on
+       ``u_memory_cdc.held_write_data[31]``, and the floorplan check,
+       which bars a chain end that drives only one data pin, failed.
+     - serious
+     - The stitcher moves a flop that drives only one data pin from a
+       chain's end to its head, and stops on one that it cannot move.
+     - floorplan check in CI on the placed 1.2 database; scan shift
+       simulation
+   * - 24
+     - The gate activity check compares each gate with its own named load
+       signal, so an enable that differs from the 1.1 load condition
+       passes it. Dropping ``state == SETUP`` from the locator's
+       ``result_load`` passed the check and put 3,839 differences on the
+       ports of a side-by-side run against 1.1.
+     - minor
+     - None yet. Whether the locked bench catches this mutant was not
+       run, and a side-by-side run of the 1.1 and 1.2 RTL with random
+       resets, as the review ran it, is not yet part of the project.
+     - listed as open

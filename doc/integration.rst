@@ -441,9 +441,10 @@ TopMetal2  0.0%     25 to 70%     route-10
 
 Release 1.1 is a functional ECO of release 1.0: the pulse's saturation
 count in record word 0 and a new ``ID``. It is built on the routed 1.0
-database by ``make eco1`` (folder ``build/eco1``), and its own sign-off
-configuration is ``signoff/harlech_pcp_eco1.toml``. Release 1.0 still
-builds with ``make final``, unchanged.
+database by ``make eco1`` at its release commit d0b2dba, and its own
+sign-off configuration is ``signoff/harlech_pcp_eco1.toml`` there. Both
+releases are rebuilt from their own commits with ``make release-1.0`` and
+``make release-1.1``.
 
 8.1 What the chip sees
 ----------------------
@@ -526,3 +527,34 @@ diffusion on the highest layer that the pin's net reaches inside the
 block. OpenROAD's ``check_antennas`` takes the largest figure of a pin
 and ignores its layer, and no partial metal area is given.
 
+9 Release 1.2
+=============
+
+Release 1.2 is a new base build of the function of release 1.1 with less
+power. The top swaps the macro without change: the ports, the pins' names,
+layers, shapes and positions, the outline, the function, the register map
+and ``ID`` (0x5043_5002) are those of 1.1. The sign-off compares the pins
+of the routed block with the list written from the 1.1 database
+(``signoff/harlech_pcp.pins.txt``).
+
+What changes for the top is given below. Release 1.2 is not yet routed, so
+the figures that it will change are not yet given.
+
+==========================  ======================================  ==========================
+Item                        Release 1.1                             Release 1.2
+==========================  ======================================  ==========================
+power on the workload       63.6 mW                                 goal 50.0 mW or less, not
+                                                                    yet measured
+clock gates                 4 unit gates                            4 unit gates and 84 bank
+                                                                    gates (specification,
+                                                                    section 3.1)
+scan chains                 862, 862, 863, 883, 874, 870, 861, 415  eight chains, seven on
+                                                                    ``clk`` and one on
+                                                                    ``hclk``, lengths not yet
+                                                                    known
+ports, pins, outline        section 8.1                             unchanged
+function and ``ID``         section 8.1                             unchanged
+==========================  ======================================  ==========================
+
+In shift mode (``scan_en`` at 1) every bank gate is open, as the unit gates
+are, so the chains shift on every edge of both clocks as before.

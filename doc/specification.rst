@@ -398,9 +398,8 @@ clock gate of their own, fed from the unit's gated clock and enabled by the
 bank's load condition. The engine's bank gates are listed below. All of
 them are fed from ``engine_clk``. The paths are inside ``u_engine``, and
 the two replica bin gates sit in every ``g_butterfly[u].u_butterfly``, of
-which only butterfly 0 takes part in the product pass. The gates of the
-input buffer ports and of the replica memory also clock the macro's pin,
-and they open for each access and for the capture in the next cycle.
+which only butterfly 0 takes part in the product pass. The SRAM clock
+pins and their capture registers stay on ``engine_clk``.
 
 =======================================  =============================  ===================================  =====
 Gate                                     Enable                         Registers                            Bits
@@ -409,15 +408,9 @@ Gate                                     Enable                         Register
                                                                         ``work_high``, ``work_first``,
                                                                         ``work_last``, ``work_overflow``
 ``u_input_a_data_gate``                  framer write offered           ``input_a_data``                     32
-``u_input_a_gate``                       port A access, or port A       ``u_input_buffer`` port A            32
-                                         read in the previous cycle     clock, ``input_a_capture``
-``u_input_b_gate``                       port B read, or port B read    ``u_input_buffer`` port B            32
-                                         in the previous cycle          clock, ``input_b_capture``
 ``u_replica_access_gate``                product or AHB access issued   ``replica_address``,                 136
                                                                         ``replica_write_data``,
                                                                         ``replica_write_mask``
-``u_replica_gate``                       replica access, or replica     ``u_replica`` clock,                 64
-                                         access in the previous cycle   ``replica_capture``
 ``u_replica_read_data_gate``             AHB access in its third stage  ``replica_read_data``                32
 ``u_saturation_count_gate``              first block taken, or a        ``pulse_saturation_count``           11
                                          saturation flag waiting
@@ -970,13 +963,7 @@ Gate                          Banks                           Load share
 ============================  ==============================  ==========================
 ``u_work_context_gate``       work context                    1 a block (0.04%)
 ``u_input_a_data_gate``       input buffer write data         192 a block (8%)
-``u_input_a_gate``            input buffer port A clock,      at most 321 a block (13%)
-                              ``input_a_capture``
-``u_input_b_gate``            input buffer port B clock,      at most 129 a block (5.4%)
-                              ``input_b_capture``
 ``u_replica_access_gate``     replica address and write data  256 a block (11%)
-``u_replica_gate``            replica clock,                  257 a block (11%)
-                              ``replica_capture``
 ``u_replica_read_data_gate``  ``replica_read_data``           AHB replica reads and
                                                               writes only
 ``u_saturation_count_gate``   ``pulse_saturation_count``      1 a pulse, and 1 a cycle

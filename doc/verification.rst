@@ -299,7 +299,7 @@ the RTL in which the enable of ``u_ahb_slave.u_register_gate`` is tied to
 gate, so the bench passes the copy, and the check fails with
 "u_ahb_slave.u_register_gate 112945 gated edges in cycles without load".
 
-On the RTL of release 1.2 the check passes for all 91 gates. The load
+On the RTL of release 1.2 the check passes for all 88 gates. The load
 shares of the groups of gates, over the cycles of each gate's input clock,
 are given below.
 
@@ -315,7 +315,7 @@ memory crossing                        3      ``clk``,        0.3 to 0.5 %
                                               ``hclk``
 engine contexts and counts             4      engine clock    under 0.2 %
 engine gate queue entries              5      engine clock    1.4 %
-engine input buffer and replica        7      engine clock    4.4 to 11.8 %
+engine input and replica banks         4      engine clock    10.5 to 10.9 %
 locator banks                          13     locator clock   under 1 %
 subtractor banks                       12     subtractor      0 to 7.5 %
                                               clock
@@ -339,6 +339,26 @@ default   29 of 30             18 of 20             3
 2         27 of 30             15 of 20             8
 3         26 of 30             16 of 20             8
 ========  ===================  ===================  =========
+
+On the RTL of release 1.2, with its bank clock gates, the default draw
+catches 26 of 30 mutants (86.7%, bar 85%) and 18 of 20 in control logic
+(90%, bar 70%). It leaves the five survivors below. The last two are
+those of 1.1 (mutants 4 and 92 of the table that follows). The first
+three are in logic that 1.2 changed, were not analysed further and stand
+as misses: the locked bench does not reach them, and no own test covers
+them yet.
+
+======  =============================================================
+Mutant  Change
+======  =============================================================
+3       ``entry_overflow | tail_overflow`` stuck at 1 for FIFO entry 29
+12      ``fabric_running`` stuck at 1 in ``u_config_cdc.fabric_in_reset``
+25      bit 4 of the constant inverted in ``fifo_tail == 5'(entry)``
+26      ``u_subtractor.pulse_finished`` not reset
+92      ``state == RUN`` stuck at 1 in the locator's ``release_step``
+======  =============================================================
+
+The table below gives the survivors of the 1.1 draw.
 
 The survivors of the default draw change nothing visible at the ports
 under any legal stimulus, for the reasons given below, so no test can

@@ -59,6 +59,9 @@ estimate_parasitics -placement
 # SRAM clock pins on the register tree
 # ---------------------------------------------------------------------------
 
+# Taps are tree nets only. An SRAM clock buffer hung before is no tap: in a
+# trial with a 300 um buffer distance the template SRAM was hung on another
+# SRAM's clock net and ended with a lead of 0.076 ns.
 proc clock_tree_nets {root} {
     set nets    {}
     set pending [list $root]
@@ -67,6 +70,9 @@ proc clock_tree_nets {root} {
         lappend nets $net
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
+            if {[string match sram_clock_buffer_* [$inst getName]]} {
+                continue
+            }
             if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
                 lappend pending [[$inst findITerm X] getNet]
             }

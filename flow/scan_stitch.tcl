@@ -165,13 +165,36 @@ proc split_units {units count} {
 # Stitching
 # ---------------------------------------------------------------------------
 
+proc drives_one_data_pin {name} {
+    set net [[[[ord::get_db_block] findInst $name] findITerm Q] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return 0
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return [expr {[llength $loads] == 1 && [[lindex $loads 0] getMTerm] ne "NULL" &&
+                  [[[lindex $loads 0] getMTerm] getName] eq "D"}]
+}
+
 set buffer_master [[ord::get_db] findMaster $scan_out_buffer]
 set report {}
 
 dict for {clock indices} $scan_chains {
     set chains [split_units [serpentine [dict get $flops_of $clock]] [llength $indices]]
     foreach index $indices chain $chains {
-        if {[dict exists $successor [lindex $chain end]]} {
+        # A flop that drives only one data pin, such as a crossing's source
+        # register behind its own clock gate, must not end a chain either,
+        # so it moves to the chain's head
+        set turns 0
+        while {[drives_one_data_pin [lindex $chain end]] && $turns < [llength $chain]} {
+            set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+            incr turns
+        }
+        if {[dict exists $successor [lindex $chain end]] || [drives_one_data_pin [lindex $chain end]]} {
             error "scan: chain $index ends on [lindex $chain end], which feeds only the next flop"
         }
 

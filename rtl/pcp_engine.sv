@@ -606,52 +606,6 @@ module pcp_engine
   end
 
   // ---------------------------------------------------------------------------
-  // Memory clock gates
-  // ---------------------------------------------------------------------------
-
-  // Each input buffer port and the replica share a gate with the register
-  // that captures their read data, so that the macro's clock pin stays ahead
-  // of that register in the tree. The gate opens for the access and again in
-  // the next cycle for the capture.
-  logic input_a_read_valid;
-  logic input_b_read_valid;
-  logic replica_read_valid;
-  logic input_a_load;
-  logic input_b_load;
-  logic replica_load;
-  logic input_a_clock;
-  logic input_b_clock;
-  logic replica_clock;
-
-  assign input_a_read_valid = stage_valid[1] & stage_input[1] & ~stage_zero[1][0];
-  assign input_b_read_valid = stage_valid[1] & stage_input[1] & ~stage_zero[1][1];
-  assign replica_read_valid = (stage_valid[1] & stage_product[1]) | ahb_stage[1];
-  assign input_a_load       = input_a_enable | input_a_read_valid;
-  assign input_b_load       = input_b_read | input_b_read_valid;
-  assign replica_load       = replica_enable | replica_read_valid;
-
-  pcp_clock_gate u_input_a_gate (
-    .clk         (engine_clk),
-    .enable      (input_a_load),
-    .test_enable (scan_en),
-    .gated_clk   (input_a_clock)
-  );
-
-  pcp_clock_gate u_input_b_gate (
-    .clk         (engine_clk),
-    .enable      (input_b_load),
-    .test_enable (scan_en),
-    .gated_clk   (input_b_clock)
-  );
-
-  pcp_clock_gate u_replica_gate (
-    .clk         (engine_clk),
-    .enable      (replica_load),
-    .test_enable (scan_en),
-    .gated_clk   (replica_clock)
-  );
-
-  // ---------------------------------------------------------------------------
   // Memories
   // ---------------------------------------------------------------------------
 
@@ -664,14 +618,14 @@ module pcp_engine
   logic [63:0] replica_read_word;
 
   pcp_sram_2p_256x32 u_input_buffer (
-    .a_clk        (input_a_clock),
+    .a_clk        (engine_clk),
     .a_enable     (input_a_enable),
     .a_write      (input_a_write),
     .a_read       (input_a_read),
     .a_address    (input_a_address),
     .a_write_data (input_a_data),
     .a_read_data  (input_a_read_data),
-    .b_clk        (input_b_clock),
+    .b_clk        (engine_clk),
     .b_enable     (input_b_read),
     .b_write      (1'b0),
     .b_read       (input_b_read),
@@ -760,7 +714,7 @@ module pcp_engine
   end
 
   pcp_sram_1p_256x64 u_replica (
-    .clk        (replica_clock),
+    .clk        (engine_clk),
     .enable     (replica_enable),
     .write      (replica_write),
     .read       (replica_read),
@@ -782,17 +736,8 @@ module pcp_engine
   always_ff @(posedge engine_clk) begin
     for (int j = 0; j < BANKS; j++)
       bank_capture[j] <= bank_read_data[j];
-  end
-
-  always_ff @(posedge input_a_clock) begin
     input_a_capture <= input_a_read_data;
-  end
-
-  always_ff @(posedge input_b_clock) begin
     input_b_capture <= input_b_read_data;
-  end
-
-  always_ff @(posedge replica_clock) begin
     replica_capture <= replica_read_word;
   end
 

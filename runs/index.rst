@@ -12,7 +12,9 @@ otherwise. WNS and TNS are setup figures in the ``func`` mode, and hold is
 the worst hold slack. Each run has a short record in this folder, named in
 the last column by its title: Run record: trial netlist; Run record: clock
 tree and routing; Route closure and first sign-off runs; Review changes
-and closure at the fixed outline; Sign-off run NAME; Release 1.0; Run record: functional ECO of 1.1; Release 1.1. A run
+and closure at the fixed outline; Sign-off run NAME; Release 1.0; Run record: functional ECO of 1.1; Release 1.1; Run record:
+clock latency, correlation and power recovery; Run record: power recovery
+toward release 1.2. A run
 whose commit reads "not kept" ran on an intermediate state of the files
 that is not in the project's history, and its record names the change.
 
@@ -369,3 +371,33 @@ that is not in the project's history, and its record names the change.
      - 0
      - 67,616 placed cells
      - Release 1.1
+   * - cts-trial-a
+     - not kept
+     - clock tree on the 1.0 placement, flow settings
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 1,346 clock buffers, all ``sg13g2_buf_16``
+     - Run record: power recovery toward release 1.2
+   * - cts-trial-b
+     - not kept
+     - clock tree on the 1.0 placement, ``buf_4`` leaves, ``buf_8`` branches
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 1,346 clock buffers, clock power halved
+     - Run record: power recovery toward release 1.2
+   * - flow-1.2-a
+     - a9c48ef
+     - clock tree, stopped: no SRAM clock tap on the tree of ``u_engine.input_a_clock``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 43,252 logic cells at the floorplan
+     - Run record: power recovery toward release 1.2

@@ -484,33 +484,6 @@ bind harlech_pcp gate_activity_monitor #(
 );
 
 bind harlech_pcp gate_activity_monitor #(
-  .NAME ("u_engine.u_input_a_gate")
-) u_activity_u_engine_u_input_a_gate (
-  .source_clock (u_engine.u_input_a_gate.clk),
-  .gated_clock  (u_engine.u_input_a_gate.gated_clk),
-  .load         (u_engine.input_a_load),
-  .rst_n        (rst_sync_n)
-);
-
-bind harlech_pcp gate_activity_monitor #(
-  .NAME ("u_engine.u_input_b_gate")
-) u_activity_u_engine_u_input_b_gate (
-  .source_clock (u_engine.u_input_b_gate.clk),
-  .gated_clock  (u_engine.u_input_b_gate.gated_clk),
-  .load         (u_engine.input_b_load),
-  .rst_n        (rst_sync_n)
-);
-
-bind harlech_pcp gate_activity_monitor #(
-  .NAME ("u_engine.u_replica_gate")
-) u_activity_u_engine_u_replica_gate (
-  .source_clock (u_engine.u_replica_gate.clk),
-  .gated_clock  (u_engine.u_replica_gate.gated_clk),
-  .load         (u_engine.replica_load),
-  .rst_n        (rst_sync_n)
-);
-
-bind harlech_pcp gate_activity_monitor #(
   .NAME ("u_engine.u_replica_read_data_gate")
 ) u_activity_u_engine_u_replica_read_data_gate (
   .source_clock (u_engine.u_replica_read_data_gate.clk),

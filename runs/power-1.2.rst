@@ -1,0 +1,187 @@
+.. ---------------------------------------------------------------------------
+.. power-1.2.rst   Run record: power recovery toward release 1.2
+.. ---------------------------------------------------------------------------
+
+================================================
+Run record: power recovery toward release 1.2
+================================================
+
+Release 1.1 drew 63.6 mW on the workload run, of which 23.8 mW went to the
+clock tree and 23.7 mW to the flip-flops (record "Power of release 1.1").
+Release 1.2 is to bring this to 50.0 mW or less, the goal in
+``signoff/harlech_pcp.toml``, with the function, ports and pins of 1.1.
+This record gives the changes made so far, with their predicted savings,
+and the trials that decided them. No routed database of 1.2 exists yet,
+so no figure below is a measurement of 1.2.
+
+1 Causes
+========
+
+The measurement of release 1.1 shows two causes.
+
+* Every one of the 1,366 clock tree buffers is ``sg13g2_buf_16``. The tree
+  builder's log of the 1.0 build reads ``Sink buffer is sg13g2_buf_16``
+  and ``Characterization buffer is sg13g2_buf_16``. A leaf drives eight
+  clock pins of 2.9 fF each, but its buffer has 17.0 fF of input and its
+  own internal power, so the leaves alone took 128.6 fJ a cycle each.
+* Nearly all 6,490 flops see every clock edge. The four unit gates are
+  open in 94.7% (engine), 64.2% (framer), 7.5% (locator) and 7.7%
+  (subtractor) of the workload's cycles, and 795 flops sit behind no gate.
+  Banks of 128 kinds load in under a fifth of their clocked cycles, with
+  17.4 mW at most to recover (the upper bound of the power table).
+
+The SRAMs (11.3 mW) are all but entirely the two work banks, whose ports
+are enabled in 83% and 84% of the cycles for reads and writes that the
+transforms need. The input buffer, replica, gate buffer and template draw
+0.16 mW together, and every SRAM port was found enabled only in cycles
+with an access, with every read used, so no SRAM enable changed.
+
+2 Clock tree buffers
+====================
+
+The tree was built twice on the placed database of release 1.0 (trials
+cts-trial-a and cts-trial-b), with the flow's settings and with the leaf
+buffer set to ``sg13g2_buf_4`` and the branch buffer to ``sg13g2_buf_8``,
+and no other change. Each trial ran the clock stage's tree command alone,
+from a script outside the project, with the SRAM clock pins taken off and
+neither their hanging nor the timing repair that follows. Power was read at
+the slow corner with the placement parasitics and the timer's default
+activity, so only the ratio counts.
+
+======================  ===============  ==========================
+Figure                  Flow settings    ``buf_4`` leaves, ``buf_8``
+======================  ===============  ==========================
+clock buffers           1,346 ``buf_16``  900 ``buf_4``, 374
+                                         ``buf_8``, 72 ``buf_16``
+clock power (default    33.1 mW          16.7 mW
+activity, slow)
+``clk`` latency         1.91 to 2.57 ns  1.98 to 2.70 ns
+worst clock pin slew    0.207 ns         0.183 ns
+clock pins over 50 ps   18               6,362
+======================  ===============  ==========================
+
+The smaller leaves halve the tree's power for 0.07 to 0.13 ns more
+latency. Every clock pin stays under 0.2 ns at the slow corner, against
+the limit of 0.15 ns at the typical corner. The flow now builds the tree
+with these buffers (``clock_sink_buffer`` and ``clock_tree_buffer`` in
+``flow/settings.tcl``). Applied to 1.1's 23.8 mW, the same ratio predicts
+about 12 mW for the tree before the bank gates remove part of it. The
+latency of 2 ns was not shortened, and its cause was not traced level by
+level in this record.
+
+3 Bank clock gates
+==================
+
+84 gates were added in front of banks that seldom load (Harlech-PCP
+specification, sections 3.1 and 6.6). Each is fed from the clock that its
+bank had, so a unit gate still applies, and its enable is the bank's old
+load condition as a named signal. The gate activity check (Harlech-PCP
+verification, section 2.1) finds every gate's edges equal to its loads on
+the workload. The predicted savings are taken from the power table of
+1.1, as flop power and leaf clock power times one less the load share, net
+of the gate and its leaves. Each is an upper bound, since the flop power
+includes data power that a gate does not remove.
+
+======================================  =====  =====================
+Group                                   Flops  Predicted saving (mW)
+======================================  =====  =====================
+framer FIFO entries and pulse table     1,644  8.8
+configuration and memory crossings,     679    5.3
+pulse control, AHB slave
+engine contexts, queue, input and       403    3.3
+replica banks
+locator and subtractor banks            1,204  0.4 to 1.0
+total                                   3,930  17.8 to 18.4
+======================================  =====  =====================
+
+For banks that had no enable in 1.1 (the replica bins and the input
+buffer's write data), the load share is the one that the gate activity
+check measured on the new RTL.
+
+The locator's and subtractor's banks save little, because their unit gates
+already keep them stopped in 92% of the cycles.
+
+The two changes overlap, since the bank gates' savings count leaf buffers
+at the power of ``sg13g2_buf_16``. Of the 18.4 mW, about 10.8 mW is flop
+power and 7.3 mW leaf power, which the smaller leaves halve. With both
+changes in full, the prediction is about 8.3 mW for the tree, 12.9 mW for
+the flops, 11.3 mW for the SRAMs and 4.8 mW for the logic, 37 mW in all. Every
+term is an upper bound of the saving, so the measured figure will be
+higher.
+
+3.1 SRAM clock pins
+-------------------
+
+The first version of the change also moved the clock pins of the input
+buffer's two ports and of the replica, with their capture registers, onto
+three new gates, so that each pin shared a gate with its capture register.
+The flow's first run on it (run flow-1.2-a) stopped in the clock stage::
+
+   Error: cts.tcl, 180 clocks: no tap on the tree of u_engine.input_a_clock arrives before 2.685 ns
+
+The stage hangs each SRAM clock pin on a tap of its own gate's tree that
+arrives about 0.5 ns before the registers that drive and capture the
+macro. A gate whose tree holds only the capture register and the pin has
+no such tap: its own output already arrives after the target. The three
+gates were taken out, and the pins and capture registers are on
+``engine_clk`` again, as in 1.1. This gives up about 1.05 mW of the
+prediction, and a macro draws no clock-pin power while its enables are
+low, so the pins themselves lose nothing.
+
+4 Flow timing against the sign-off
+==================================
+
+The flow read the routed block of release 1.0 at -0.066 ns, and the
+sign-off at +0.233 ns, on the same extraction. The flow's scripts read the
+kit's copy of the cell Liberty (revision 0.1.4), while the sign-off reads
+the copy of the flow platform (revision 0.1.3), whose cells have 6 to 10%
+less input capacitance and are 4 to 8% faster at the slow corner. The flow
+now reads the platform's copy in every stage, synthesis included, so that
+its repair works toward the sign-off's figures.
+
+5 Cell counts of 1.0 and 1.1
+============================
+
+The sign-off counted 51,623 logic cells in the synthesis of 1.0 and 48,368
+in that of 1.1, with the same script. The 1.1 RTL adds 42 flops and the
+saturation count, so the drop is not in the logic. ABC's own report gives
+the cause: its timing estimate of the mapped netlist reads a longest path
+of 754,004 ps for 1.0 and 739,093 ps for 1.1, against the target of
+7,300 ps, since the library's default wire-load model ("100k") weighs the
+high-fanout nets. The buffering and sizing steps of the mapping script
+(``buffer -c``, ``upsize -c``, ``dnsize -c``) therefore never reach the
+target and stop at points that follow small changes of the netlist. The
+cells that differ are upsized and split gates and buffers, listed below.
+
+====================  ======  ======  ======
+Cell                  1.0     1.1     Change
+====================  ======  ======  ======
+``sg13g2_nand2_2``     4,599   2,438  -2,161
+``sg13g2_buf_8``      11,680   9,574  -2,106
+``sg13g2_buf_4``       8,451   7,554    -897
+``sg13g2_nand3_1``     2,018   1,170    -848
+``sg13g2_inv_1``       3,959   3,566    -393
+``sg13g2_inv_2``       1,217     884    -333
+``sg13g2_a21oi_2``       641     348    -293
+``sg13g2_nand2_1``     6,749   6,515    -234
+``sg13g2_xnor2_1``     4,343   4,757    +414
+``sg13g2_nor2_1``      4,738   5,044    +306
+``sg13g2_nand2b_1``    1,094   1,371    +277
+====================  ======  ======  ======
+
+ABC reported 45,171 gates for 1.0 and 41,874 for 1.1. The 1.0 row of the
+README's table is therefore not a figure of 1.1, and the count of 1.2 is
+to be taken from its own run. Note that 1.2 also maps with the platform's
+Liberty (section 4), whose cells differ in delay, so its count is not
+comparable with either.
+
+6 Not done
+==========
+
+* The flow of 1.2 was started on the changed RTL and settings, and had
+  not reached routing when this record was written. The power of 1.2,
+  the clock tree's levels, latency and skew, the correlation on the worst
+  path and the ten worst endpoints, and the scan chain lengths are not
+  measured.
+* Downsizing of cells on paths with slack, and operand isolation, were
+  not tried.

@@ -16,15 +16,23 @@ over the SRAMs and TopMetal1 stripes as the supply pins.
 
 ## Status
 
-**Main line: the function of release 1.1, toward release 1.2.** The RTL,
-model, testbench, cases and documents of release 1.1 are the main files
-(`ID` reads 0x5043_5002), and `make final` builds them as a new base
-build, not as an ECO. Release 1.2 is to recover power with the function,
-ports and pins of 1.1 unchanged; its goal of at most 50.0 mW on the
-workload stands in `signoff/harlech_pcp.toml`, and the pin list of 1.1
-(`signoff/harlech_pcp.pins.txt`) holds every pin in place. Release 1.2 is
-not signed off yet; the measurement that gives each change its reason is
-in `runs/` ("Power of release 1.1").
+**Main line: release 1.2 in progress, not signed off.** The RTL, model,
+testbench, cases and documents of release 1.1 are the main files (`ID`
+reads 0x5043_5002), and `make final` builds them as a new base build, not
+as an ECO. Release 1.2 recovers power with the function, ports and pins
+of 1.1 unchanged: 84 clock gates in front of register banks that seldom
+load (Harlech-PCP specification, sections 3.1 and 6.6), a clock tree of
+`sg13g2_buf_4` leaves and `sg13g2_buf_8` branches in place of
+`sg13g2_buf_16` throughout, and the flow's timing on the same cell
+Liberty as the sign-off. The bench, coverage, mutants and the own checks
+pass on the RTL, and the new gate activity check finds every gate's edges
+equal to its bank's loads. The goal of at most 50.0 mW on the workload
+stands in `signoff/harlech_pcp.toml`, and the pin list of 1.1
+(`signoff/harlech_pcp.pins.txt`) holds every pin in place. The flow of
+1.2 has not yet been run to a routed database, so no figure of 1.2 is
+measured; the prediction is about 37 mW at best. The records are in
+`runs/` ("Power of release 1.1", which gives each change its reason, and
+"Run record: power recovery toward release 1.2").
 
 **Release 1.0, signed off.** In a clean clone, `make signoff` (run
 signoff-4, on commit b1b6308) gave SIGNOFF PASS, and then `signoff run
@@ -64,7 +72,7 @@ stage 0 on the input buffer, with a 32-entry FIFO), for one routed path
 Harlech-PCP specification, section 6.6, gives the reasons.
 
 The layout picture above and the tables below are those of the signed-off
-releases; no figure of 1.2 is given yet.
+releases 1.0 and 1.1; no figure of 1.2 is given yet.
 
 ## Targets and results
 
@@ -97,8 +105,11 @@ from the routed layout.
 
 The figures of release 1.1 that differ from 1.0 are given below, from
 run eco1-signoff-1 of the ECO configuration, which holds the same locked
-limits; run release-1.1 on commit d0b2dba gave the same figures. Every other row above holds for 1.1 too (run eco1-signoff-1 and
-the own checks on the ECO database).
+limits; run release-1.1 on commit d0b2dba gave the same figures. The
+other rows above passed for 1.1 too (run eco1-signoff-1 and the own
+checks on the ECO database), with these figures of its own: 48,368 logic
+cells in the 1.1 synthesis, against 51,623 in 1.0 (runs/, "Run record:
+power recovery toward release 1.2", section 5, gives the cause).
 
 | Target | Limit | Measured, release 1.1 | Run |
 |---|---|---|---|
@@ -175,6 +186,37 @@ record: functional ECO of 1.1"):
   mode appear in `func` timing at the top, and the abstract's antenna
   figures carry no partial metal area.
 
+Release 1.2 is open on these points (runs/, "Run record: power recovery
+toward release 1.2"):
+
+- The flow has not run on the 1.2 RTL beyond placement, and the sign-off
+  has not run on it. Power, timing, the clock tree's levels, latency and
+  skew, the scan chain lengths and the correlation of the flow's timing
+  with the sign-off's on the worst path and the ten worst endpoints are
+  not measured. The 2 ns latency of the tree was not shortened.
+- The change of cell Liberty that explains the flow's 0.3 ns of
+  pessimism was found on the 1.0 database and is not yet confirmed on a
+  routed 1.2 block.
+- Downsizing on paths with slack and operand isolation were not tried.
+- The default draw of mutants on the 1.2 RTL catches 26 of 30 (86.7%,
+  bar 85%) and 18 of 20 in control logic (90%, bar 70%), with five
+  survivors listed. Three are in logic that 1.2
+  changed: a FIFO entry's overflow flag stuck at 1 (entry 29), a constant
+  bit of the FIFO's close index, and `fabric_running` stuck at 1 in the
+  pulse set's copy during a fabric reset. Two are of 1.1: the
+  subtractor's `pulse_finished` without reset and the locator's release
+  state. The locked bench does not reach them; no own test was added for
+  them yet (Harlech-PCP verification, section 3).
+- The gate activity check compares each gate with its own load signal,
+  so an enable that differs from 1.1's load condition passes it; a
+  side-by-side run of the 1.1 and 1.2 RTL is not part of the project
+  (Harlech-PCP design review, finding 24).
+- The specification says that `scan_mode` bypasses every reset
+  synchronizer, but only `u_reset_sync` is bypassed in the RTL (found in
+  the review of 1.2, not new in 1.2).
+- The 1.1 views' setup slack at `m_axis_tready` (0.720 to 0.457 ns) is to
+  be traced in the 1.2 read-back, which has not run.
+
 ## Layout of the repository
 
 | Folder | Content |
@@ -206,7 +248,7 @@ the content of its inputs changes. `make units` writes the logic by unit.
 `make signoff` builds all of that from a clean checkout, runs the
 project's own checks on the routed design (butterfly latency, surface
 loop, four-state reset simulation, scan shift through all eight chains,
-FIFO fill, saturation), then the whole `signoff run
+FIFO fill, saturation, gate activity), then the whole `signoff run
 signoff/harlech_pcp.toml` in both modes, and writes an excerpt of its
 report. On eight threads the flow to the final database took about 50
 minutes in release 1.0 and its sign-off run about 40.
@@ -231,5 +273,6 @@ make ci
 It runs the model's checks, `signoff run signoff/harlech_pcp.toml --only
 lock,design,bench,coverage,mutants`, the unit benches, the flow through
 detailed placement with the floorplan check and the logic by unit, the
-butterfly-latency, surface-loop, reset-X, scan-shift, FIFO-fill and
-saturation checks, and `signoff run --early` on the placed database.
+butterfly-latency, surface-loop, reset-X, scan-shift, FIFO-fill,
+saturation and gate-activity checks, and `signoff run --early` on the
+placed database.
