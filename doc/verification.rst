@@ -342,11 +342,11 @@ default   29 of 30             18 of 20             3
 
 On the RTL of release 1.2, with its bank clock gates, the default draw
 catches 26 of 30 mutants (86.7%, bar 85%) and 18 of 20 in control logic
-(90%, bar 70%). It leaves the five survivors below. The last two are
-those of 1.1 (mutants 4 and 92 of the table that follows). The first
-three are in logic that 1.2 changed, were not analysed further and stand
-as misses: the locked bench does not reach them, and no own test covers
-them yet.
+(90%, bar 70%). It leaves the six survivors below. Mutants 26 and 92
+are those of 1.1 (mutants 4 and 92 of the table that follows). The other
+four are in logic that 1.2 changed or moved, were not analysed further
+and stand as misses: the locked bench does not reach them, and no own
+test covers them yet.
 
 ======  =============================================================
 Mutant  Change
@@ -356,6 +356,7 @@ Mutant  Change
 25      bit 4 of the constant inverted in ``fifo_tail == 5'(entry)``
 26      ``u_subtractor.pulse_finished`` not reset
 92      ``state == RUN`` stuck at 1 in the locator's ``release_step``
+97      ``u_locator.multiply_left`` not reset
 ======  =============================================================
 
 The table below gives the survivors of the 1.1 draw.

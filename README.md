@@ -199,11 +199,11 @@ toward release 1.2"):
   routed 1.2 block.
 - Downsizing on paths with slack and operand isolation were not tried.
 - The default draw of mutants on the 1.2 RTL catches 26 of 30 (86.7%,
-  bar 85%) and 18 of 20 in control logic (90%, bar 70%), with five
-  survivors listed. Three are in logic that 1.2
-  changed: a FIFO entry's overflow flag stuck at 1 (entry 29), a constant
-  bit of the FIFO's close index, and `fabric_running` stuck at 1 in the
-  pulse set's copy during a fabric reset. Two are of 1.1: the
+  bar 85%) and 18 of 20 in control logic (90%, bar 70%). Four survivors
+  are in logic that 1.2 changed: a FIFO entry's overflow flag stuck at 1
+  (entry 29), a constant bit of the FIFO's close index, `fabric_running`
+  stuck at 1 in the pulse set's copy during a fabric reset, and the
+  locator's `multiply_left` without reset. Two are of 1.1: the
   subtractor's `pulse_finished` without reset and the locator's release
   state. The locked bench does not reach them; no own test was added for
   them yet (Harlech-PCP verification, section 3).
