@@ -548,10 +548,10 @@ power on the workload       63.6 mW                                 goal 50.0 mW
 clock gates                 4 unit gates                            4 unit gates and 84 bank
                                                                     gates (specification,
                                                                     section 3.1)
-scan chains                 862, 862, 863, 883, 874, 870, 861, 415  eight chains, seven on
-                                                                    ``clk`` and one on
-                                                                    ``hclk``, lengths not yet
-                                                                    known
+scan chains                 862, 862, 863, 883, 874, 870, 861, 415  868 on each of chains 0
+                                                                    to 6 (``clk``), 415 on
+                                                                    chain 7 (``hclk``), as
+                                                                    placed in run flow-1.2-b
 ports, pins, outline        section 8.1                             unchanged
 function and ``ID``         section 8.1                             unchanged
 ==========================  ======================================  ==========================

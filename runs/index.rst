@@ -401,3 +401,13 @@ that is not in the project's history, and its record names the change.
      - --
      - 43,252 logic cells at the floorplan
      - Run record: power recovery toward release 1.2
+   * - flow-1.2-b
+     - 67ab7e3
+     - clock tree, before repair (run still going)
+     - -2.646
+     - -1,519.8
+     - -0.325
+     - --
+     - --
+     - 43,252 logic cells at the floorplan
+     - Run record: power recovery toward release 1.2

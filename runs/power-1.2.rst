@@ -175,11 +175,31 @@ to be taken from its own run. Note that 1.2 also maps with the platform's
 Liberty (section 4), whose cells differ in delay, so its count is not
 comparable with either.
 
-6 Not done
+6 Second run on the 1.2 RTL
+===========================
+
+Run flow-1.2-b, on the final RTL and settings, placed the block with a
+setup WNS of 0.207 ns before legalization (43,252 logic cells at the
+floorplan, 46,064 in the synthesis with unit boundaries) and stitched the
+eight chains at 868 flops on each of the seven ``clk`` chains and 415 on
+the ``hclk`` chain. The floorplan check, the scan shift simulation of all
+eight chains, the other own checks and the sign-off's early run passed on
+the placed database. The clock stage hung every SRAM clock pin with a lead
+of 0.47 to 0.58 ns at the slow corner, with ``sg13g2_buf_4`` as the sink
+buffer. Before its timing repair the stage read::
+
+   timing: cts before repair slow setup WNS -2.646 ns, TNS -1519.836 ns, hold WNS -0.325 ns, TNS -8.084 ns
+
+against -0.885 ns and -163.8 ns in the 1.0 build. The repair was still
+running when this record was written, and the paths behind the figure
+were not read. The clock gates' enables, timed against the gates' earlier
+clock, are the first suspects.
+
+7 Not done
 ==========
 
-* The flow of 1.2 was started on the changed RTL and settings, and had
-  not reached routing when this record was written. The power of 1.2,
+* The flow of 1.2 had not passed the clock stage's repair when this
+  record was written. The power of 1.2,
   the clock tree's levels, latency and skew, the correlation on the worst
   path and the ten worst endpoints, and the scan chain lengths are not
   measured.

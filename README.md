@@ -29,8 +29,8 @@ pass on the RTL, and the new gate activity check finds every gate's edges
 equal to its bank's loads. The goal of at most 50.0 mW on the workload
 stands in `signoff/harlech_pcp.toml`, and the pin list of 1.1
 (`signoff/harlech_pcp.pins.txt`) holds every pin in place. The flow of
-1.2 has not yet been run to a routed database, so no figure of 1.2 is
-measured; the prediction is about 37 mW at best. The records are in
+1.2 has not yet been run to a routed database (run flow-1.2-b reached
+the clock stage), so no power or timing figure of 1.2 is measured; the prediction is about 37 mW at best. The records are in
 `runs/` ("Power of release 1.1", which gives each change its reason, and
 "Run record: power recovery toward release 1.2").
 
@@ -189,11 +189,14 @@ record: functional ECO of 1.1"):
 Release 1.2 is open on these points (runs/, "Run record: power recovery
 toward release 1.2"):
 
-- The flow has not run on the 1.2 RTL beyond placement, and the sign-off
-  has not run on it. Power, timing, the clock tree's levels, latency and
-  skew, the scan chain lengths and the correlation of the flow's timing
-  with the sign-off's on the worst path and the ten worst endpoints are
-  not measured. The 2 ns latency of the tree was not shortened.
+- The flow has not run on the 1.2 RTL beyond the clock stage, whose
+  timing before repair read -2.646 ns of setup (1.0: -0.885 ns), with
+  the paths not yet read, and the sign-off has not run on it. Power,
+  routed timing, the clock tree's levels, latency and skew and the
+  correlation of the flow's timing with the sign-off's on the worst path
+  and the ten worst endpoints are not measured. The placed chains are
+  868 flops on each of the seven `clk` chains and 415 on `hclk`. The
+  2 ns latency of the tree was not shortened.
 - The change of cell Liberty that explains the flow's 0.3 ns of
   pessimism was found on the 1.0 database and is not yet confirmed on a
   routed 1.2 block.
