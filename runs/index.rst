@@ -403,10 +403,10 @@ that is not in the project's history, and its record names the change.
      - Run record: power recovery toward release 1.2
    * - flow-1.2-b
      - 67ab7e3
-     - clock tree, before repair (run still going)
-     - -2.646
-     - -1,519.8
-     - -0.325
+     - clock tree and its repair (global route still going)
+     - -0.116
+     - -25.8
+     - +0.018 slow, +0.040 fast
      - --
      - --
      - 43,252 logic cells at the floorplan

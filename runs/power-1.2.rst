@@ -190,16 +190,22 @@ buffer. Before its timing repair the stage read::
 
    timing: cts before repair slow setup WNS -2.646 ns, TNS -1519.836 ns, hold WNS -0.325 ns, TNS -8.084 ns
 
-against -0.885 ns and -163.8 ns in the 1.0 build. The repair was still
-running when this record was written, and the paths behind the figure
-were not read. The clock gates' enables, timed against the gates' earlier
-clock, are the first suspects.
+against -0.885 ns and -163.8 ns in the 1.0 build. The stage's repair
+ended at::
+
+   timing: cts slow setup WNS -0.116 ns, TNS -25.807 ns, hold WNS 0.018 ns, TNS 0.000 ns
+   timing: cts fast setup WNS 0.960 ns, TNS 0.000 ns, hold WNS 0.040 ns, TNS 0.000 ns
+
+where the 1.0 build had +0.120 ns. The paths behind either figure were not
+read. The clock gates' enables, timed against the gates' earlier clock,
+are the first suspects. Global routing was running when this record was
+written.
 
 7 Not done
 ==========
 
-* The flow of 1.2 had not passed the clock stage's repair when this
-  record was written. The power of 1.2,
+* The flow of 1.2 had not passed global routing when this record was
+  written. The power of 1.2,
   the clock tree's levels, latency and skew, the correlation on the worst
   path and the ten worst endpoints, and the scan chain lengths are not
   measured.

@@ -189,8 +189,8 @@ record: functional ECO of 1.1"):
 Release 1.2 is open on these points (runs/, "Run record: power recovery
 toward release 1.2"):
 
-- The flow has not run on the 1.2 RTL beyond the clock stage, whose
-  timing before repair read -2.646 ns of setup (1.0: -0.885 ns), with
+- The flow has not run on the 1.2 RTL beyond the clock stage, which
+  ended at -0.116 ns of setup at the slow corner (1.0: +0.120 ns), with
   the paths not yet read, and the sign-off has not run on it. Power,
   routed timing, the clock tree's levels, latency and skew and the
   correlation of the flow's timing with the sign-off's on the worst path
