@@ -26,8 +26,9 @@ proc route {drc_report} {
 
 # Fill, route, and repair antennas in rounds: a diode needs free sites, so
 # the fill is taken out for each round and put back before the router runs
-# again. Then the placement, supplies, grid and macros are checked, and
-# {markers antenna_nets} returned.
+# again. Nets left with no wire are then routed again, the placement,
+# supplies, grid and macros are checked, and {markers antenna_nets}
+# returned.
 proc route_and_repair {drc_report antenna_report} {
     file delete -force $drc_report $antenna_report
     place_fill
@@ -37,6 +38,10 @@ proc route_and_repair {drc_report antenna_report} {
         repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
         place_fill
         set markers [route $drc_report]
+    }
+
+    for {set round 1} {[llength [set unrouted [unrouted_nets]]] && $round <= $::unrouted_rounds} {incr round} {
+        set markers [route_unrouted $unrouted $drc_report]
     }
 
     check_placement -verbose
@@ -52,11 +57,8 @@ proc route_and_repair {drc_report antenna_report} {
     return [list $markers $antenna_nets]
 }
 
-# The router can leave a net without any wire and still report no DRC
-# marker: in run signoff-7 a net that an antenna repair had routed again
-# globally came out of the next detailed route with no wire. Every signal
-# net with more than one pin must carry a wire.
-proc check_routed_nets {} {
+# Signal nets with more than one pin and no wire
+proc unrouted_nets {} {
     set unrouted {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -64,9 +66,83 @@ proc check_routed_nets {} {
         }
         set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
         if {$pins > 1 && [$net getWire] eq "NULL"} {
-            lappend unrouted [$net getName]
+            lappend unrouted $net
         }
     }
+    return $unrouted
+}
+
+# The router can leave a net without any wire and still report no DRC
+# marker: in run signoff-7 the antenna repair put a diode on a three-pin
+# net, took that net's wire away and routed a seven-pin net again
+# globally in its place, so the diode's net had neither wire nor route
+# guide and the next detailed route passed it by. The incremental global
+# router does not take up such a net (it rerouted none when one of its
+# pins was taken off and put back), so each one gets route guides here in
+# the form that the global router writes, and the detailed router runs
+# again: at each pin's gcell the pin layer with a via up to the upright
+# layer, a run on the level layer from the pin's gcell to the column of
+# the first pin, and an upright trunk along that column.
+proc route_unrouted {nets drc_report} {
+    puts "route: [llength $nets] nets have no wire, routed again: [lrange [lmap net $nets {$net getName}] 0 9]"
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    lassign [lmap name $::unrouted_guide_layers {$tech findLayer $name}] pin_layer upright level
+    if {[$upright getDirection] ne "VERTICAL" || [$level getDirection] ne "HORIZONTAL"} {
+        error "route: guide layers $::unrouted_guide_layers are not pin, upright and level layers"
+    }
+    set grid   [$block getGCellGrid]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    set die    [$block getDieArea]
+    foreach net $nets {
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        set cells {}
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            set box [$term getBBox]
+            lappend cells [list [gcell_span $grid_x [$box xCenter] [$die xMax]] \
+                                [gcell_span $grid_y [$box yCenter] [$die yMax]]]
+        }
+        lassign [lindex $cells 0 0] trunk_x0 trunk_x1
+        set trunk_y0 [$die yMax]
+        set trunk_y1 0
+        foreach cell $cells {
+            lassign $cell span_x span_y
+            lassign $span_x x0 x1
+            lassign $span_y y0 y1
+            set guide [odb::dbGuide_create $net $pin_layer $upright [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+            $guide setIsConnectedToTerm 1
+            odb::dbGuide_create $net $upright $level [odb::new_Rect $x0 $y0 $x1 $y1] 0
+            odb::dbGuide_create $net $level $level \
+                [odb::new_Rect [expr {min($x0, $trunk_x0)}] $y0 [expr {max($x1, $trunk_x1)}] $y1] 0
+            odb::dbGuide_create $net $upright $level [odb::new_Rect $trunk_x0 $y0 $trunk_x1 $y1] 0
+            set trunk_y0 [expr {min($trunk_y0, $y0)}]
+            set trunk_y1 [expr {max($trunk_y1, $y1)}]
+        }
+        odb::dbGuide_create $net $upright $upright [odb::new_Rect $trunk_x0 $trunk_y0 $trunk_x1 $trunk_y1] 0
+        puts [format "route: %s guided over %d pins, trunk at x %.2f um from y %.2f to %.2f um" [$net getName] \
+            [llength $cells] [expr {$trunk_x0 / 1000.0}] [expr {$trunk_y0 / 1000.0}] [expr {$trunk_y1 / 1000.0}]]
+    }
+    return [route $drc_report]
+}
+
+# The gcell that holds a coordinate, as {low high}
+proc gcell_span {lines value limit} {
+    set low [lindex $lines 0]
+    foreach line $lines {
+        if {$line > $value} {
+            return [list $low $line]
+        }
+        set low $line
+    }
+    return [list $low $limit]
+}
+
+# Every signal net with more than one pin must carry a wire
+proc check_routed_nets {} {
+    set unrouted [lmap net [unrouted_nets] {$net getName}]
     if {[llength $unrouted]} {
         error "route: [llength $unrouted] nets have no wire: [lrange $unrouted 0 9]"
     }

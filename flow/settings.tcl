@@ -205,6 +205,11 @@ set layer_adjustments {
 set antenna_diode       sg13g2_antennanp
 set antenna_margin      30
 set antenna_iterations  5
+# Rounds of routing again the signal nets that a stage left with no wire
+# (routing.tcl, route_unrouted); a net still without wire stops the stage
+set unrouted_rounds     2
+# Route guides for such a net: pin layer, upright layer, level layer
+set unrouted_guide_layers {Metal1 Metal2 Metal3}
 
 # No decap cells: on this kit they break M1.b beside some cells
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
