@@ -22,7 +22,7 @@ export FLOW_DIR RTL_LIST BUTTERFLIES THREADS
 
 rtl_files   = $(shell cat $(RTL_LIST) 2>/dev/null)
 flow_common = flow/settings.tcl flow/setup.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
-summary     = ^(outline|macros|keep-outs|pins|scan|place|supplies|constraints|timing|clocks|route|eco|views|views check|gds|sources|floorplan check):
+summary     = ^(outline|macros|keep-outs|pins|scan|place|supplies|constraints|timing|clocks|route|eco|views|views check|gds|sources|floorplan check|correlation):
 
 .PHONY: place route gds views sources final ci-flow timing check-floorplan clean-flow FORCE
 place:
@@ -354,6 +354,21 @@ signoff: signoff-checks
 	    --commit "$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- 2>/dev/null || echo ' with changes')" \
 	    --command "signoff run signoff/harlech_pcp.toml $(SIGNOFF_ARGS)" --out build/signoff/excerpt.rst; \
 	exit $$status
+
+# Flow timing against the sign-off's on its ten worst setup endpoints,
+# with the constraints read before the SPEF (the flow's stages) and after
+# it (the sign-off), written to $(FLOW_DIR)/reports/correlation.rst
+CORRELATION_TIMING = $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv
+correlation_dir    = $(FLOW_DIR)/correlation
+
+.PHONY: correlation
+correlation: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/harlech_pcp.slow.spef
+	@mkdir -p $(correlation_dir)
+	$(PYTHON) scripts/correlation_table.py endpoints $(CORRELATION_TIMING) $(correlation_dir)/endpoints.txt
+	$(call run_logged,ORDER=constraints_first ENDPOINTS=$(correlation_dir)/endpoints.txt RESULT=$(correlation_dir)/constraints_first.tsv $(OPENROAD) -no_init -no_splash -exit flow/correlation.tcl,correlation.constraints_first)
+	$(call run_logged,ORDER=parasitics_first ENDPOINTS=$(correlation_dir)/endpoints.txt RESULT=$(correlation_dir)/parasitics_first.tsv $(OPENROAD) -no_init -no_splash -exit flow/correlation.tcl,correlation.parasitics_first)
+	$(PYTHON) scripts/correlation_table.py table $(CORRELATION_TIMING) $(correlation_dir)/constraints_first.tsv \
+	    $(correlation_dir)/parasitics_first.tsv --run $(SIGNOFF_RUN) --out $(FLOW_DIR)/reports/correlation.rst
 
 # ---------------------------------------------------------------------------
 # Scan-mode timing views and antenna abstract

@@ -99,11 +99,25 @@ no check of unrouted nets, so the stage ended without an error.
 ``route_and_repair`` in ``flow/routing.tcl`` now ends with a check that
 every signal net with more than one pin has a wire, and stops the stage
 otherwise. It was seen to fail on this run's database ("route: 1 nets
-have no wire: fanout_net_223557") and to pass on that of flow-1.2-b. The
-routing of such a net before the stage ends is not yet written, and no
-build has run with the check. The run's main figures are given below. They are
-those of a database with one open net, so ``runs/signoff.csv``, which the
-run's ``--record`` wrote in the clone, was not taken into the project.
+have no wire: fanout_net_223557") and to pass on that of flow-1.2-b.
+
+Before that check, ``route_unrouted`` routes such nets again. The net had
+no route guide left (the global router had routed a seven-pin net again
+in its place), and the incremental global router rerouted no net when one
+of its pins was taken off and put back, so the procedure writes guides in
+the global router's form: the pin layer with a via up at each pin's
+gcell, a Metal3 run to the first pin's column, and a Metal2 trunk along
+it. Run on this run's database (``fanout_net_223557`` over three pins,
+trunk at x 424.80 um from y 1044.00 to 1209.60 um), the detailed route
+that followed ended with 0 DRC markers, the antenna check found 0 nets,
+and every net carried a wire.
+
+The run's main figures are given below. They are those of a database
+with one open net of about 160 um in 2.42 m of wire; the other figures
+do not depend on it. ``runs/signoff.csv``, which the run's ``--record``
+wrote in the clone, was first left out for that reason, and then taken
+into the project as the 1.2 record (commit 3667675), so that the record
+check of the next 1.2 run compares with a 1.2 build and not with 1.1.
 
 The setup and hold figures are the worst slacks of the ``func`` mode in
 the run's timing reports, and the power is the sum of its per-instance
