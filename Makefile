@@ -22,7 +22,7 @@ export FLOW_DIR RTL_LIST BUTTERFLIES THREADS
 
 rtl_files   = $(shell cat $(RTL_LIST) 2>/dev/null)
 flow_common = flow/settings.tcl flow/setup.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
-summary     = ^(outline|macros|keep-outs|pins|scan|place|supplies|constraints|timing|clocks|route|eco|views|views check|gds|sources|floorplan check|correlation):
+summary     = ^(outline|macros|keep-outs|pins|scan|place|supplies|constraints|timing|clocks|route|eco|views|views check|gds|sources|floorplan check|correlation|clocks):
 
 .PHONY: place route gds views sources final ci-flow timing check-floorplan clean-flow FORCE
 place:
@@ -369,6 +369,11 @@ correlation: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/harlech_pcp.slow.spef
 	$(call run_logged,ORDER=parasitics_first ENDPOINTS=$(correlation_dir)/endpoints.txt RESULT=$(correlation_dir)/parasitics_first.tsv $(OPENROAD) -no_init -no_splash -exit flow/correlation.tcl,correlation.parasitics_first)
 	$(PYTHON) scripts/correlation_table.py table $(CORRELATION_TIMING) $(correlation_dir)/constraints_first.tsv \
 	    $(correlation_dir)/parasitics_first.tsv --run $(SIGNOFF_RUN) --out $(FLOW_DIR)/reports/correlation.rst
+
+# Clock tree cells and levels of the final database
+.PHONY: clock-tree
+clock-tree: $(FLOW_DIR)/final.odb
+	$(call run_logged,DB=$(FLOW_DIR)/final.odb RESULT=$(FLOW_DIR)/reports/clock_tree.rst $(OPENROAD) -no_init -no_splash -exit flow/clock_tree.tcl,clock_tree)
 
 # ---------------------------------------------------------------------------
 # Scan-mode timing views and antenna abstract
