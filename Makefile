@@ -22,7 +22,7 @@ export FLOW_DIR RTL_LIST BUTTERFLIES THREADS
 
 rtl_files   = $(shell cat $(RTL_LIST) 2>/dev/null)
 flow_common = flow/settings.tcl flow/setup.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
-summary     = ^(outline|macros|keep-outs|pins|scan|place|supplies|constraints|timing|clocks|route|eco|views|views check|gds|sources|floorplan check|correlation|clocks):
+summary     = ^(outline|macros|keep-outs|pins|scan|place|supplies|constraints|timing|clocks|route|eco|views|views check|gds|sources|floorplan check|correlation):
 
 .PHONY: place route gds views sources final ci-flow timing check-floorplan clean-flow FORCE
 place:
