@@ -313,6 +313,7 @@ ci-units:
 	bash tests/unit/fabric/run.sh
 	bash tests/unit/surface/run.sh
 	bash tests/unit/engine/run.sh 1
+	bash tests/unit/scenes/run.sh
 
 ci-checks: ci-flow
 	bash scripts/check_butterfly_latency.sh

@@ -343,21 +343,61 @@ default   29 of 30             18 of 20             3
 On the RTL of release 1.2, with its bank clock gates, the default draw
 catches 26 of 30 mutants (86.7%, bar 85%) and 18 of 20 in control logic
 (90%, bar 70%). It leaves the six survivors below. Mutants 26 and 92
-are those of 1.1 (mutants 4 and 92 of the table that follows). The other
-four are in logic that 1.2 changed or moved, were not analysed further
-and stand as misses: the locked bench does not reach them, and no own
-test covers them yet.
+are those of 1.1 (mutants 4 and 92 of the table that follows). The locked
+bench does not reach the other four, and the sign-off's check, which runs
+that bench alone, still counts them as survivors. Each of the four fails
+one of the directed top-level scenes (``tests/unit/scenes/run.sh``, part
+of ``make ci``), run on a copy of the RTL that holds the one change.
 
-======  =============================================================
-Mutant  Change
-======  =============================================================
-3       ``entry_overflow | tail_overflow`` stuck at 1 for FIFO entry 29
-12      ``fabric_running`` stuck at 1 in ``u_config_cdc.fabric_in_reset``
-25      bit 4 of the constant inverted in ``fifo_tail == 5'(entry)``
-26      ``u_subtractor.pulse_finished`` not reset
-92      ``state == RUN`` stuck at 1 in the locator's ``release_step``
-97      ``u_locator.multiply_left`` not reset
-======  =============================================================
+======  =============================================================  ==============
+Mutant  Change                                                         Failing scene
+======  =============================================================  ==============
+3       ``entry_overflow | tail_overflow`` stuck at 1 for FIFO entry   close_sweep
+        29
+12      ``fabric_running`` stuck at 1 in ``fabric_in_reset`` of the     fabric_reset
+        configuration crossing
+25      bit 4 of the constant inverted in ``fifo_tail == 5'(entry)``   close_sweep
+26      ``u_subtractor.pulse_finished`` not reset                      none
+92      ``state == RUN`` stuck at 1 in the locator's ``release_step``  none
+97      ``u_locator.multiply_left`` not reset                          short_window
+======  =============================================================  ==============
+
+The scenes drive the whole top and compare every output word with the
+model. They are given below.
+
+============  ==============================================================
+Scene         Stimulus and checks
+============  ==============================================================
+close_sweep   40 pulses of 225 samples with ``HOLD_OFF`` set and a sample
+              in every cycle, each ended by the next pulse's first sample
+              while the FIFO is full. Since 225 is 1 modulo 32, the entry
+              on which a pulse closes moves by one each time, and every
+              one of the 32 entries closes a pulse. Every gate arrives and
+              equals the model, and the input overflow flag is set only
+              where a sample was dropped.
+fabric_reset  A fabric reset while the compute side runs, with one strobe
+              250 ns into the reset and one after its release. Neither
+              gives a packet, ``STATUS.MISSED`` is set and ``CTRL`` reads
+              0. After ``ENABLE`` is set and committed again, the next
+              pulse is processed and equals the model.
+short_window  From power-up with every register unknown (Icarus, four-state),
+              pulses with windows of two gates and then one gate, which
+              find no surface. No output is unknown after the reset, and
+              every packet equals the model.
+============  ==============================================================
+
+Mutant 25 fails the framer's own assertion first, and the scene's checks
+without assertions. Mutant 97 is seen only in four-state simulation: its
+counter powers up unknown and stalls the gate handshake at the end of a
+two-gate window. In silicon the counter runs down from any value within
+three cycles of the reset's release, long before a gate arrives, so the
+scene holds the block to the rule that every register outside the SRAMs
+and the crossings' hold registers is reset, not to a wrong result. Mutant
+12 is seen only through a strobe during the fabric reset, since both
+designs receive the cleared configuration after the release.
+``close_sweep`` reads two framer signals (``close_in_fifo`` and
+``fifo_tail``) to show that every entry closed a pulse; every check that
+passes or fails the scene is made at the ports.
 
 The table below gives the survivors of the 1.1 draw.
 
