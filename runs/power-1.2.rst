@@ -48,17 +48,17 @@ neither their hanging nor the timing repair that follows. Power was read at
 the slow corner with the placement parasitics and the timer's default
 activity, so only the ratio counts.
 
-======================  ===============  ==========================
-Figure                  Flow settings    ``buf_4`` leaves, ``buf_8``
-======================  ===============  ==========================
+======================  ================  ==========================
+Figure                  Flow settings     ``buf_4`` leaves, ``buf_8``
+======================  ================  ==========================
 clock buffers           1,346 ``buf_16``  900 ``buf_4``, 374
-                                         ``buf_8``, 72 ``buf_16``
-clock power (default    33.1 mW          16.7 mW
+                                          ``buf_8``, 72 ``buf_16``
+clock power (default    33.1 mW           16.7 mW
 activity, slow)
-``clk`` latency         1.91 to 2.57 ns  1.98 to 2.70 ns
-worst clock pin slew    0.207 ns         0.183 ns
-clock pins over 50 ps   18               6,362
-======================  ===============  ==========================
+``clk`` latency         1.91 to 2.57 ns   1.98 to 2.70 ns
+worst clock pin slew    0.207 ns          0.183 ns
+clock pins over 50 ps   18                6,362
+======================  ================  ==========================
 
 The smaller leaves halve the tree's power for 0.07 to 0.13 ns more
 latency. Every clock pin stays under 0.2 ns at the slow corner, against

@@ -2,9 +2,9 @@
 .. signoff-7.rst   First whole sign-off of a 1.2 build from a clean clone
 .. ---------------------------------------------------------------------------
 
-====================
+======================
 Sign-off run signoff-7
-====================
+======================
 
 Run signoff-7 is the first sign-off of release 1.2 built from a clean
 clone. It failed on one signal net that the second ECO round left
