@@ -857,12 +857,14 @@ def main():
     emit(f"The bank table in full is in ``runs/{os.path.basename(csv_path)}``, written by the same command.")
     emit("")
 
+    number_words = {4: "four"}
     emit("1 Classes")
     emit("=========")
     emit("")
     emit("Every instance of the power table falls in one class. Clock cells are the cells on the "
          "clock tree traced from each register's clock pin back to the clk or hclk port, that is "
-         "the tree buffers, the delay and SRAM clock buffers and the four ``sg13g2_slgcp_1`` gates. "
+         f"the tree buffers, the delay and SRAM clock buffers and the {number_words.get(len(gates), len(gates))} "
+         "``sg13g2_slgcp_1`` gates. "
          "Flops are the ``sg13g2_sdfrbp*`` cells (the netlist holds no latch), SRAMs are the "
          "``RM_IHPSG13_*`` macros, and logic is the rest, repair buffers and tie cells included. "
          "The class totals against the sign-off's figures are given below.")

@@ -64,7 +64,7 @@ def main():
         title,
         "=" * len(title),
         "",
-        f"Command: ``{args.command}`` (signoff {report.get('version', '?')}), on the files of",
+        f"Command: ``{args.command.strip()}`` (signoff {report.get('version', '?')}), on the files of",
         f"commit {args.commit}. Verdict: **SIGNOFF {verdict}**.",
         "",
     ]
