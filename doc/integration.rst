@@ -537,10 +537,9 @@ and ``ID`` (0x5043_5002) are those of 1.1. The sign-off compares the pins
 of the routed block with the list written from the 1.1 database
 (``signoff/harlech_pcp.pins.txt``).
 
-What changes for the top is given below. Release 1.2 has not yet passed
-the sign-off. The power is the sign-off's figure for the first routed 1.2
-database (run power-1.2b), and the pins of that database equal the list
-of 1.1.
+What changes for the top is given below, from the release run of 1.2
+(run release-1.2, commit 3667675). The pins of the routed block equal the
+list of 1.1.
 
 ==========================  ======================================  ==========================
 Item                        Release 1.1                             Release 1.2
@@ -550,12 +549,20 @@ power on the workload       63.6 mW                                 38.1 mW (goa
 clock gates                 4 unit gates                            4 unit gates and 84 bank
                                                                     gates (specification,
                                                                     section 3.1)
+``clk`` latency to the      1.47 to 2.19 ns slow                    2.29 to 3.28 ns slow,
+block's registers                                                   0.99 to 1.46 ns fast
+``hclk`` latency            0.53 to 0.59 ns slow                    0.85 to 1.00 ns slow
+``clk`` to output, model    2.50 to 3.88 ns slow                    3.36 to 4.72 ns slow
 scan chains                 862, 862, 863, 883, 874, 870, 861, 415  868 on each of chains 0
                                                                     to 6 (``clk``), 415 on
                                                                     chain 7 (``hclk``)
 ports, pins, outline        section 8.1                             unchanged
 function and ``ID``         section 8.1                             unchanged
 ==========================  ======================================  ==========================
+
+The longer clock latency moves the block's port timing against the top's
+clock, and the 1.2 timing models carry it. A top that balanced its own
+registers to the 1.1 models has to be timed again with the 1.2 views.
 
 In shift mode (``scan_en`` at 1) every bank gate is open, as the unit gates
 are, so the chains shift on every edge of both clocks as before.

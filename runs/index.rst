@@ -14,7 +14,7 @@ the last column by its title: Run record: trial netlist; Run record: clock
 tree and routing; Route closure and first sign-off runs; Review changes
 and closure at the fixed outline; Sign-off run NAME; Release 1.0; Run record: functional ECO of 1.1; Release 1.1; Run record:
 clock latency, correlation and power recovery; Run record: power recovery
-toward release 1.2. A run
+toward release 1.2; Release 1.2. A run
 whose commit reads "not kept" ran on an intermediate state of the files
 that is not in the project's history, and its record names the change.
 
@@ -481,3 +481,33 @@ that is not in the project's history, and its record names the change.
      - 0
      - 38.15 mW on the workload
      - Sign-off run signoff-7
+   * - correlation-7
+     - 99c3b7d
+     - flow timer on signoff-7's database at the sign-off's ten worst endpoints, constraints read before and after the SPEF
+     - +0.149
+     - --
+     - --
+     - --
+     - --
+     - equal to the sign-off on compute paths; hresetn 22 ps better with the constraints first
+     - Release 1.2
+   * - signoff-8
+     - 3667675
+     - clean clone, ``make signoff`` from synthesis: SIGNOFF PASS, 31 passed
+     - +0.149
+     - 0.000
+     - +0.089 fast, +0.190 slow
+     - 0
+     - 0
+     - 38.146 mW on the workload, 43,270 logic cells
+     - Release 1.2
+   * - release-1.2
+     - 3667675
+     - ``signoff run --release`` on signoff-8's build: SIGNOFF PASS, 31 passed
+     - +0.149
+     - 0.000
+     - +0.089 fast, +0.190 slow
+     - 0
+     - 0
+     - 38.146 mW on the workload
+     - Release 1.2

@@ -10,9 +10,9 @@ Release 1.1 drew 63.6 mW on the workload run, of which 23.8 mW went to the
 clock tree and 23.7 mW to the flip-flops (record "Power of release 1.1").
 Release 1.2 is to bring this to 50.0 mW or less, the goal in
 ``signoff/harlech_pcp.toml``, with the function, ports and pins of 1.1.
-This record gives the changes made so far, with their predicted savings,
-and the trials that decided them. No routed database of 1.2 exists yet,
-so no figure below is a measurement of 1.2.
+This record gives the changes, with their predicted savings, and the
+trials that decided them. Sections 1 to 5 were written before the first
+routed database of 1.2, and sections 6 to 10 give its measurements.
 
 1 Causes
 ========
@@ -389,16 +389,20 @@ The clock class holds 2,157 cells, 181 of them delay buffers, against
 from 39.86 to 31.50 mW, the crossings, pulse control and AHB slave from
 7.37 to 2.31 mW, and the locator and subtractor from 2.21 to 0.98 mW.
 
-10 Not done
+10 Release
+==========
+
+Release 1.2 was signed off on commit 3667675 (record "Release 1.2"): run
+signoff-8 and run release-1.2 from one clean clone, both SIGNOFF PASS, at
+38.146 mW. Run signoff-7's open net was routed by the flow's new round
+for nets without a wire.
+
+11 Not done
 ===========
 
-* No 1.2 database has passed the sign-off. Run signoff-7 (Sign-off run
-  signoff-7) failed on one net left unrouted by the second ECO round, and
-  the release run was not made.
-* The power of the signed-off 1.2 block is therefore not final. Run
-  signoff-7's database, with one open net, drew 38.15 mW.
-* The clock tree's latency was not shortened, and the gap of 30 to 35 ps
-  between the flow's and the sign-off's timing of the compute clock's
-  paths was not traced.
+* The clock tree's latency was not shortened. The gap between the
+  flow's and the sign-off's timing was traced to the order in which the
+  flow's stages read the constraints and the SPEF, which moves only input
+  port paths (record "Release 1.2", section 5); the order was not changed.
 * Downsizing of cells on paths with slack, and operand isolation, were
   not tried. At 38 mW against the goal of 50 mW they were not needed.
