@@ -8,38 +8,35 @@ surface echo and subtracts a scaled template around it. It is hardened as
 the flat macro `harlech_pcp` on IHP SG13G2 with six SRAMs, a 137 MHz compute
 clock and a 100 MHz AHB-Lite fabric clock.
 
-![Routed layout](runs/layout.png)
+![Routed layout](runs/layout-1.2.png)
 
-The picture is the GDS of run route-10, the layout of release 1.0: three
-SRAM rows with their pin edges toward the two logic bands, Metal5 straps
-over the SRAMs and TopMetal1 stripes as the supply pins.
+The picture is the GDS of release 1.2 (run signoff-8, commit 3667675):
+three SRAM rows with their pin edges toward the two logic bands, Metal5
+straps over the SRAMs and TopMetal1 stripes as the supply pins.
 
 ## Status
 
-**Main line: release 1.2 in progress, not signed off.** The RTL, model,
-testbench, cases and documents of release 1.1 are the main files (`ID`
-reads 0x5043_5002), and `make final` builds them as a new base build, not
-as an ECO. Release 1.2 recovers power with the function, ports and pins
-of 1.1 unchanged: 84 clock gates in front of register banks that seldom
-load (Harlech-PCP specification, sections 3.1 and 6.6), a clock tree of
-`sg13g2_buf_4` leaves and `sg13g2_buf_8` branches in place of
-`sg13g2_buf_16` throughout, the flow's timing on the same cell Liberty as
-the sign-off, and a second ECO round. The sign-off's power check read
-38.1 mW on the workload for the first routed 1.2 database (run
-power-1.2b, against 63.6 mW for 1.1 and the goal of 50.0 mW): clock
-network 9.2 mW, registers 13.0 mW, SRAMs 11.3 mW, logic 4.7 mW. The
-whole sign-off on that database (run check-1.2b) failed on setup
-(-0.253 ns), one SRAM output's load, one clock buffer's fanout and the RTL
-comparison of merged registers. A clean clone then built 1.2 with a
-second ECO round (`flow/eco_timing.tcl`) and ran the own checks and the
-sign-off (run signoff-7, runs/ "Sign-off run signoff-7"): setup, hold,
-electrical limits, the RTL comparison with the `[[retimed]]` list, power,
-IR drop and every own check passed, and routing, LVS and parasitics
-failed on one signal net that the second round left unrouted after an
-antenna repair. No 1.2 database has passed the sign-off, and the release
-run has not been made. The records are
-in `runs/` ("Power of release 1.1", which gives each change its reason,
-and "Run record: power recovery toward release 1.2").
+**Release 1.2, signed off; the main line.** Release 1.2 is a new base
+build of the function, ports and pins of release 1.1 (`ID` reads
+0x5043_5002) with less power: 84 clock gates in front of register banks
+that seldom load (Harlech-PCP specification, sections 3.1 and 6.6), a
+clock tree of `sg13g2_buf_4` leaves and `sg13g2_buf_8` branches, the
+flow's timing on the sign-off's cell Liberty, and two ECO rounds on the
+routed block. In a clean clone of commit 3667675 with an empty `build`
+folder, `make signoff` (run signoff-8) gave SIGNOFF PASS with 31 checks
+passed, and `signoff run signoff/harlech_pcp.toml --release` (run
+release-1.2), run beside it on the same build once the flow and the own
+checks had ended, gave SIGNOFF PASS with 31 checks passed and nothing
+open. The block draws 38.1 mW on the workload run against 63.6 mW for
+1.1 and the goal of 50.0 mW: clock network 9.2 mW (23.8), registers
+13.0 mW (23.7), SRAMs 11.3 mW (11.3), logic 4.8 mW (4.8). The records are
+in `runs/` ("Release 1.2", "Power of release 1.2", "Power of release
+1.1", which gives each change its reason, and "Run record: power recovery
+toward release 1.2").
+The commits after 3667675 add records, the directed top-level scenes of
+`make ci`, `make correlation` and `make clock-tree`, and wording of the
+power table and excerpt scripts; none is an input of a flow stage or of
+the sign-off's checks other than `runs/`.
 
 **Release 1.0, signed off.** In a clean clone, `make signoff` (run
 signoff-4, on commit b1b6308) gave SIGNOFF PASS, and then `signoff run
@@ -66,6 +63,7 @@ Each release is rebuilt from its own commit in a folder of its own:
 |---|---|---|---|
 | 1.0 | a7705a9 | `make release-1.0` (`RELEASE_GOAL=signoff` for the sign-off) | `build/release-1.0/build/flow/final.odb` |
 | 1.1 | d0b2dba | `make release-1.1` (`RELEASE_GOAL=signoff` for both sign-offs) | `build/release-1.1/build/eco1/final.odb` |
+| 1.2 | 3667675 | `make signoff` in a clean clone, then `signoff run signoff/harlech_pcp.toml --release` | `build/flow/final.odb` |
 
 The ECO's patch, stage and configuration live at the 1.1 commit and have
 left the main line, whose CI no longer runs them.
@@ -78,8 +76,9 @@ stage 0 on the input buffer, with a 32-entry FIFO), for one routed path
 (the framer's port registers) and for the saturation count of 1.1;
 Harlech-PCP specification, section 6.6, gives the reasons.
 
-The layout picture above and the tables below are those of the signed-off
-releases 1.0 and 1.1; no figure of 1.2 is given yet.
+The layout picture above is that of release 1.2. The first table below
+gives release 1.0, the second the rows in which 1.1 differs, and the third
+the rows in which 1.2 differs. Every figure names its run.
 
 ## Targets and results
 
@@ -128,8 +127,27 @@ power recovery toward release 1.2", section 5, gives the cause).
 | ECO goals | added <= 1,951, removed <= 504, resized 0, moved 0, rerouted <= 3,930 | 1,615 added, 504 removed, 0 resized, 0 moved, 3,348 rerouted | eco1-signoff-1 |
 | scan chains | -- | 862, 862, 863, 883, 874, 870, 861, 415 flops, shift clean | eco1-signoff-1 own checks |
 
+The figures of release 1.2 that differ from 1.1 are given below, from
+run release-1.2 on commit 3667675 (run signoff-8 gave the same figures).
+The other rows of the 1.0 table passed for 1.2 too.
+
+| Target | Limit | Measured, release 1.2 | Run |
+|---|---|---|---|
+| compute clock `clk`, setup | 7.30 ns, slack >= 0 | +0.149 ns slow (the `hresetn` crossing bound), +0.760 ns typical, +1.108 ns fast; worst register path +0.336 ns | release-1.2 |
+| hold, every mode and corner | slack >= 0 | +0.089 ns fast, +0.147 ns typical, +0.190 ns slow | release-1.2 |
+| scan shift, both domains | 40 ns | setup +24.88 ns slow, hold +0.089 ns fast | release-1.2 |
+| clock tree | fanout 8, clock-pin slew 150 ps | latency 3.02 ns slow, skew 0.63 ns, slew 114 ps typical, 2,158 clock cells | release-1.2 |
+| power, workload run | goal 50.0 mW | 38.1 mW (clock 9.2 mW, macros 11.3 mW) | release-1.2 |
+| cells | 64,000 | 43,270 logic cells, 58,977 placed with buffers | release-1.2 |
+| routing layers | Metal1 to TopMetal1 | 2.42 m of wire, 53 mm on TopMetal1, none on TopMetal2 | release-1.2 |
+| static IR drop | 2% per rail | 0.127% (1.5 mV) | release-1.2 |
+| coverage | 90% lines and branches | 98.6% lines, 98.6% branches | release-1.2 |
+| mutants | 85% of all, 70% of control | 86.7%, 90.0% | release-1.2 |
+| scan chains | -- | 868 flops on each of chains 0 to 6, 415 on chain 7, shift clean | signoff-8 own checks |
+
 The logic by unit and the reasons for the count are in Harlech-PCP
-specification, section 1. Power rose from 51.1 mW at the freeze (run
+specification, section 1. The count of 1.2 against 1.1 is explained in
+runs/, "Release 1.2", section 4. Power rose from 51.1 mW at the freeze (run
 signoff-3). The workload run
 now holds ten pulses, seven with moving peaks, and the 32-entry FIFO and
 the framer's port registers clock on every sample; the share of each was
@@ -159,9 +177,9 @@ chip):
   split is not in the netlist (Harlech-PCP verification, section 6).
 - Three mutants survive, each unseen at the ports for the reasons in
   Harlech-PCP verification, section 3.
-- The flow's own extraction reads the routed block 0.1 to 0.2 ns worse
-  than the sign-off's, and its worst `func` path, in the locator, sits
-  near zero there; the sign-off's figure above is the one that counts.
+- In release 1.0 the flow's own timing read the routed block 0.1 to
+  0.3 ns worse than the sign-off; in 1.2 the two agree on every register
+  path (see the 1.2 items below).
 - The Liberty models are written in the `func` mode, so `scan_en` and
   `scan_mode` carry no arcs, and their setup and hold values are single
   figures, not tables. The abstract carries no antenna figures. The SDC
@@ -193,45 +211,46 @@ record: functional ECO of 1.1"):
   mode appear in `func` timing at the top, and the abstract's antenna
   figures carry no partial metal area.
 
-Release 1.2 is open on these points (runs/, "Run record: power recovery
-toward release 1.2"):
+Release 1.2 leaves these open besides (runs/, "Release 1.2" and "Run
+record: power recovery toward release 1.2"):
 
-- No 1.2 database has passed the sign-off, and the release run has not
-  been made. The figures in the tables above are those of 1.0 and 1.1.
-  Run signoff-7 failed on `fanout_net_223557`, which the second ECO
-  round's antenna repair left without a wire; the flow has no check of
-  unrouted nets yet. Its build is not one `make signoff` of one commit:
-  the clone was moved from commit 1a27853 to 7a48d81, which changes no
-  flow input, before the own checks and the sign-off ran.
-- `runs/signoff.csv` holds the figures of 1.0 and 1.1, so the record
-  check of a 1.2 run fails until a passing run is recorded.
-- The clock tree's mean latency is 3.33 ns at the slow corner after the
-  clock stage (1.1: 2.03 ns), set by the engine gate's H-tree, to which
-  the tree builder balances every other branch with 181 delay buffers.
-  It takes that time from the reset and crossing bounds, whose inputs
-  count from a register near the mean arrival. Feeding the bank gates
-  from `clk` (trial cts-trial-c) made it 3.70 ns and was not kept.
-- The flow reads the compute clock's paths 30 to 35 ps better than the
-  sign-off on the routed 1.2 block (1 ps on 1.0), cause not traced.
+- The release run ran beside `make signoff`'s own sign-off run on the
+  same build, once the flow and the own checks had ended, and not after
+  it. The record check compared with the figures of run signoff-7 (a run
+  that failed on one open net, whose other figures this build repeated).
+- The clock tree's mean latency is 3.02 ns at the slow corner (1.1:
+  2.03 ns), set by the engine gate's H-tree, to which the tree builder
+  balances every other branch with 175 delay buffers. It takes that time
+  from the reset and crossing bounds, whose inputs count from a register
+  near the mean arrival; the worst setup path is the `hresetn` bound at
+  +0.149 ns. Feeding the bank gates from `clk` (trial cts-trial-c) made
+  it longer and was not kept.
+- The flow's stages read the constraints before the SPEF, so the port
+  budgets' reference registers differ from the sign-off's and input port
+  paths read up to 22 ps better in the flow (`make correlation`); every
+  register path agrees to 0.1 ps. The order was not changed.
 - A hold delay cell of 0.807 ns behind the `m_axis_tready` input buffer
-  is the cause of that port's loss of setup slack.
+  is the cause of that port's loss of setup slack in the 1.1 views; in
+  the 1.2 views the port has 0.830 ns.
 - Downsizing on paths with slack and operand isolation were not tried.
-- The default draw of mutants on the 1.2 RTL catches 26 of 30 (86.7%,
-  bar 85%) and 18 of 20 in control logic (90%, bar 70%). Four survivors
-  are in logic that 1.2 changed: a FIFO entry's overflow flag stuck at 1
-  (entry 29), a constant bit of the FIFO's close index, `fabric_running`
-  stuck at 1 in the pulse set's copy during a fabric reset, and the
-  locator's `multiply_left` without reset. Two are of 1.1: the
-  subtractor's `pulse_finished` without reset and the locator's release
-  state. The locked bench does not reach them; no own test was added for
-  them yet (Harlech-PCP verification, section 3).
+- The sign-off's mutant check counts six survivors on the locked bench
+  (86.7% and 90%). The four in logic that 1.2 changed (a FIFO entry's
+  overflow flag, the FIFO's close index, `fabric_running` during a
+  fabric reset, the locator's `multiply_left` without reset) fail the
+  directed top-level scenes of `tests/unit/scenes`, added to `make ci`
+  after commit 3667675; the last is seen only in four-state simulation.
+  The two of 1.1 are shown unobservable (Harlech-PCP verification,
+  section 3).
+- The RTL comparison rests on random cycles for 298 of 21,566 compare
+  points behind the `[[retimed]]` registers, which Yosys merges with
+  equal ones.
 - The gate activity check compares each gate with its own load signal,
   so an enable that differs from 1.1's load condition passes it; a
   side-by-side run of the 1.1 and 1.2 RTL is not part of the project
   (Harlech-PCP design review, finding 24).
-- The specification says that `scan_mode` bypasses every reset
-  synchronizer, but only `u_reset_sync` is bypassed in the RTL (found in
-  the review of 1.2, not new in 1.2).
+- Harlech-PCP specification, section 3.2, says that `scan_mode` bypasses
+  every reset synchronizer, but only `u_reset_sync` is bypassed in the RTL
+  (found in the review of 1.2, not new in 1.2).
 
 ## Layout of the repository
 
@@ -268,8 +287,11 @@ project's own checks on the routed design (butterfly latency, surface
 loop, four-state reset simulation, scan shift through all eight chains,
 FIFO fill, saturation, gate activity), then the whole `signoff run
 signoff/harlech_pcp.toml` in both modes, and writes an excerpt of its
-report. On eight threads the flow to the final database took about 50
-minutes in release 1.0 and its sign-off run about 40.
+report. On ten threads the 1.2 flow to the read-back of the views took
+2 h 35 min, and the own checks and the sign-off about an hour.
+`make correlation` compares the flow's timing with the sign-off's on its
+ten worst endpoints, and `make clock-tree` counts the clock tree's cells
+and levels.
 
 ## Tools
 
@@ -291,6 +313,7 @@ make ci
 It runs the model's checks, `signoff run signoff/harlech_pcp.toml --only
 lock,design,bench,coverage,mutants`, the unit benches, the flow through
 detailed placement with the floorplan check and the logic by unit, the
-butterfly-latency, surface-loop, reset-X, scan-shift, FIFO-fill,
+directed top-level scenes, the butterfly-latency, surface-loop, reset-X,
+scan-shift, FIFO-fill,
 saturation and gate-activity checks, and `signoff run --early` on the
 placed database.
