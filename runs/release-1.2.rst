@@ -89,9 +89,8 @@ logic       4.827        4.8              4.759
 total       63.607       37               38.146
 ==========  ===========  ===============  =================
 
-The clock tree came out 0.9 mW above the prediction, since the tree
-holds 2,158 cells against 1,383 (section 3), while the prediction scaled
-the 1.1 tree. The flops came out as predicted. The power by unit is given
+The clock tree came out 0.9 mW above the prediction, which scaled the
+1.1 tree of 1,383 cells; the 1.2 tree holds 2,158 (section 3). The flops came out as predicted. The power by unit is given
 below.
 
 =======================  ===========  =================
@@ -110,11 +109,10 @@ reset synchronizers      0.065        0.121
 ports and no load        0.016        0.010
 =======================  ===========  =================
 
-The engine keeps most of its power: its work banks draw 11.2 mW and its
-butterfly and bank write pipelines load in most cycles of the workload.
-``u_status_cdc`` and the reset synchronizers rose by 0.16 and 0.06 mW;
-the cause was not traced.
-Cells were not downsized on paths with slack, and no operand isolation
+The engine keeps most of its power: its work banks draw 11.2 mW, and its
+unit gate is open in 94.7% of the workload's cycles. ``u_status_cdc`` and
+the reset synchronizers rose by 0.16 and 0.06 mW; the cause was not
+traced. Cells were not downsized on paths with slack, and no operand isolation
 was added.
 
 3 Clock tree
