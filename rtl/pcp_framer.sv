@@ -226,7 +226,7 @@ module pcp_framer
 
   // A first sample also ends an open pulse at its last stored sample
   assign close         = beat & sample_user & input_open;
-  assign close_in_fifo = close & (fifo_count > 6'd1);
+  assign close_in_fifo = close & ((fifo_count > 6'd1) | ((fifo_count == 6'd1) & ~pop));
 
   // A new pulse also needs a free entry in the pulse table
   assign missed        = beat & sample_user & ~pending_valid;
@@ -248,9 +248,11 @@ module pcp_framer
   assign push_overflow = sample_push & (input_overflow | cut);
 
   // A pulse that ends without a stored last sample is closed on the newest
-  // entry. With one entry or none left the close is held until the FIFO has
-  // sent the pulse's samples, because that entry may be leaving.
-  assign tail_mark     = close_in_fifo | drop_last;
+  // entry. With no entry left, or only one that leaves in this cycle, the
+  // close is held until the FIFO has sent the pulse's samples. The mark
+  // leaves the pop off the entry gates' enables: an entry that leaves as it
+  // is marked is free, and its next push rewrites every field.
+  assign tail_mark     = (close & (fifo_count != 6'd0)) | drop_last;
   assign tail_overflow = drop_last | input_overflow;
 
   always_ff @(posedge framer_clk or negedge rst_sync_n) begin
@@ -558,8 +560,10 @@ module pcp_framer
   // Clock enable
   // ---------------------------------------------------------------------------
 
+  // A hold-off committed while the table is full must lower ready
   assign clock_enable = sample_valid
                       | ~ready
+                      | (hold_off & ~table_free)
                       | head_valid
                       | close_pending
                       | buffer_write
