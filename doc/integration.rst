@@ -264,7 +264,7 @@ Port         Relation                  Use inside
 
 Each reset must be held low for at least 16 cycles of the slower clock,
 with both clocks running, which is 160 ns at the functional periods.
-``scan_mode`` bypasses every reset synchronizer, so both resets are held
+``scan_mode`` bypasses the ``rst_n`` synchronizer. Both resets are held
 high while the chains shift.
 
 4 Port budgets

@@ -41,8 +41,8 @@ Port                   Dir    Bits   Clock   Use
 ``hresp``              out    1      hclk    ERROR when high
 ``hrdata``             out    32     hclk    read data
 ``scan_en``            in     1      both    scan shift enable, south
-``scan_mode``          in     1      both    test mode, bypasses reset
-                                             synchronizers
+``scan_mode``          in     1      both    test mode, bypasses the
+                                             ``rst_n`` synchronizer
 ``scan_in``            in     8      both    chain inputs, 6:0 on clk,
                                              7 on hclk
 ``scan_out``           out    8      both    chain outputs
@@ -91,10 +91,12 @@ compute reset                       or not at all
 ==================================  ===============================  ==========
 
 An ERROR response takes two cycles, the first with ``hreadyout`` low,
-as AHB-Lite requires. A memory window access completes in at most
-12 ``hclk`` cycles plus the wait for the engine or subtractor (at most
-256 ``clk`` cycles while the replica product pass runs, and 64 while the
-subtractor reads templates). During ``hresetn`` low, ``hreadyout`` is high
+as AHB-Lite requires. A memory window access has at most 11 wait states,
+and 12 in the first access after ``hresetn`` rises, plus the wait for the
+engine or subtractor (at most 256 ``clk`` cycles while the replica product
+pass runs, and 64 while the subtractor reads templates). The first access
+waits one more cycle because the fabric side of the memory handshake
+first sees the compute side idle. During ``hresetn`` low, ``hreadyout`` is high
 and ``hresp`` low.
 
 3.2 Registers
@@ -178,12 +180,17 @@ commit less than 200 ns before a strobe        the strobe takes the whole old
 strobe between two configuration writes        the strobe takes the committed
 that belong together                           set, which holds neither write
                                                until ``COMMIT``
-strobe while a pulse is in flight              ``OVERRUN`` set, the pulse's
-                                               record flag set, the pending
-                                               set replaced
+strobe while a pulse is in flight              ``OVERRUN`` set, the pending
+                                               set replaced, the pulse's
+                                               record flag set if the
+                                               strobe comes three or more
+                                               cycles before record word 0
+                                               is offered
 strobe during a compute reset                  ignored
 first sample in the cycle of a strobe or the   takes the new or the earlier
-next two cycles                                pending set
+next two cycles                                pending set, and with the
+                                               earlier one its record's
+                                               overrun flag is set
 ``STATUS`` W1C write in the cycle that an      the event's flag stays set
 event arrives
 register write followed by a read of the       the read returns the new value

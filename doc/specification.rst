@@ -193,11 +193,14 @@ thresholds T0, T1 and T2 (``THRESHOLD0`` to ``THRESHOLD2``, signed Q1.15)
 for which D x 2^15 >= T x P(q). The thresholds are normally set in rising
 order, so that the index grows as the true peak lies further after q.
 
-A pulse that finds no surface sends the next pulse's window back to
-``WIN_START``. A window that lost the surface, for example when the pulse
-length shrinks below the tracked peak, therefore recovers at the next pulse
-without software action: the pulse after the one that found no surface
-searches from ``WIN_START`` again.
+A pulse that finds no surface (L < 3, for example when the pulse length
+shrinks below the tracked peak) sends the next pulse's window back to
+``WIN_START``. A window of three or more gates inside the pulse always
+yields a peak, so a surface that moves out of such a window is not
+detected, and the locator then tracks the strongest return inside the
+window. Software restarts the search at ``WIN_START`` with a strobe while
+the committed set has ``ENABLE`` clear, which marks the next set that a
+pulse takes as first.
 
 2.8 Clutter subtractor
 ----------------------
@@ -249,7 +252,9 @@ Flag               Set when
 =================  ==========================================================
 no surface found   the window length L is below 3
 overrun            a strobe was accepted after the pulse's first sample was
-                   accepted and before the pulse's first record word left
+                   accepted and three or more cycles before record word 0
+                   is first offered, or the pulse took the earlier set
+                   (section 2.10)
 input overflow     a sample of the pulse was dropped by a full FIFO, or the
                    pulse was cut at 65,535 samples
 saturation         any ``sat16`` of the pulse saturated: in a butterfly, in
@@ -323,6 +328,9 @@ the engine can take samples.
   take one more sample, or while every entry of the framer's four-pulse
   table is in use. No sample is then dropped for room.
 
+A pulse holds an entry of the table from its first sample until the engine
+has read out its last block.
+
 The framer reads ``HOLD_OFF`` from the copied committed set directly, not
 through a pulse's set. Each beat with ``s_axis_tvalid`` and ``s_axis_tready`` high
 is taken by the FIFO or dropped as the table below gives.
@@ -367,7 +375,11 @@ that finds a pending set.
 a strobe accepted while a pulse is in flight, that is, from its first
 sample's acceptance to its last record word's transfer. ``OVERFLOW`` and
 ``MISSED`` follow section 2.11. ``COMPUTE_RESET`` reads 1 while the fabric
-domain sees the compute domain in reset. The sticky flags reach ``STATUS``
+domain sees the compute domain in reset. The fabric's copy of the compute
+reset starts at 0 (running) after a fabric reset and takes two ``hclk``
+edges to follow ``rst_n``, so a ``STATUS`` read whose address phase is in
+the first ``hclk`` cycle after ``hresetn`` rises returns ``COMPUTE_RESET``
+as 0. The sticky flags reach ``STATUS``
 within 40 ``hclk`` cycles of their event, and a fabric reset clears them.
 
 3 Clocks, resets and modes
@@ -387,9 +399,12 @@ fabric    ``hclk``  10.0 ns (100 MHz)   40 ns (25 MHz)  AHB slave, registers
 ========  ========  ==================  ==============  =========================
 
 Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) stop the
-framer, engine, locator and subtractor clocks while each unit is idle. No
-port reaches a gate's enable, so the framer's port registers run on the
-free clock.
+framer, engine, locator and subtractor clocks while each unit is idle. The
+framer's port registers run on the free clock, so that the sample stream
+reaches no gate's enable. ``m_axis_tready`` reaches the enables of the
+output queue's entry gates in the subtractor. ``hclk`` may stop outside a
+reset. Pulses then go on, and their status events reach ``STATUS`` within
+40 ``hclk`` cycles of its restart.
 Each SRAM's clock pin sits behind the same gate as the registers that
 capture its read data.
 
@@ -538,7 +553,8 @@ synchronous input with the AHB budget. A write in the first cycle after
 ``hresetn`` rises completes normally.
 
 Each domain sees the other's reset through a two-stage synchronizer.
-``scan_mode`` bypasses every reset synchronizer. SRAM contents are never
+These two carry reset state as data and clear no register. ``scan_mode``
+bypasses the ``rst_n`` synchronizer. SRAM contents are never
 reset, and neither are the address and data hold registers of the crossings
 and the SRAM ports.
 
@@ -563,6 +579,12 @@ A compute reset, with the fabric running, does the following.
   also ends with ERROR; a write then either completes with its own address
   and data or is not done.
 * Register accesses continue normally.
+* A status event can be lost when ``rst_n`` falls less than 19 ``clk``
+  cycles after the cycle that caused it (the strobe, the dropped sample or
+  the missed first sample). The event may wait in the compute side of the
+  status crossing behind one transfer in flight, and at the functional
+  periods the transfer and the event's own request take at most 9 ``clk``
+  and 7 ``hclk`` periods (136 ns).
 
 A fabric reset, with the compute domain running, does the following.
 
@@ -648,17 +670,30 @@ port A from it (section 5.2). The workload run measures
 ``FIGURE block_cycles`` over pulses with a fixed surface and pulses whose
 peak moves across a whole window, and ``FIGURE pulse_cycles`` over both.
 
+With two butterflies (section 5.3) a block takes about 1,440 cycles:
+128 for forward stage 0, 448 for stages 1 to 7, 256 for the product, 512
+for the inverse stages, 64 for the read-out and 32 for pass changes. The
+workload run of the testbench, built with two butterflies, gives 1,583
+cycles for ``FIGURE block_cycles`` and 8,892 for ``FIGURE pulse_cycles``.
+
 4.2 Input FIFO
 --------------
 
 The framer holds a FIFO of 32 samples. With ``HOLD_OFF`` clear, a DDC that
 ignores ``s_axis_tready`` and sends at most one sample in 13 cycles loses no
-sample while every pause of ``m_axis_tready`` lasts 200 cycles or less.
-Samples wait in the FIFO while forward stage 0 holds port A, and its peak
-fill is then 10 entries. A pause that meets the largest surface release
-adds to the release, because the read-out cannot release held gates while
-``m_axis_tready`` is low, and the next block's stage 0 waits for the
-read-out. The peak fills are given below.
+sample while every pause of ``m_axis_tready`` lasts 200 cycles or less. This
+holds for pulses whose first sample comes after the previous pulse's last
+record word has left, as with a 1,024-gate pulse in each 250 us PRI, and for
+pauses that start at least 2,293 cycles after the previous pause ends, the
+least spacing in the FIFO-fill check. Every pulse costs at least one block
+of about 2,400 cycles, so short pulses sent back to back at one sample in 13
+cycles can outrun the engine, and their samples are then dropped and
+flagged. Pauses that follow each other more closely can stop the output long
+enough to fill the FIFO. Samples wait in the FIFO while forward stage 0
+holds port A, and its peak fill is then 10 entries. A pause that meets the
+largest surface release adds to the release, because the read-out cannot
+release held gates while ``m_axis_tready`` is low, and the next block's
+stage 0 waits for the read-out. The peak fills are given below.
 
 ==============================================  =========
 Pause of ``m_axis_tready``                      Peak fill
@@ -767,7 +802,10 @@ passes the bin through the sum stage. The pipeline runs with valid bits
 rather than a shared stall enable.
 
 The top parameter ``BUTTERFLIES`` sets one or two butterflies. With two,
-the engine has four work banks and each pass takes half the cycles.
+the engine has four work banks, and forward stages 1 to 7 and the inverse
+stages take half the cycles. Forward stage 0, on the input buffer's two
+ports, and the product pass, on the replica memory's one port, keep one
+butterfly a cycle.
 
 5.4 Locator and subtractor
 --------------------------

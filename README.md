@@ -248,9 +248,6 @@ record: power recovery toward release 1.2"):
   so an enable that differs from 1.1's load condition passes it; a
   side-by-side run of the 1.1 and 1.2 RTL is not part of the project
   (Harlech-PCP design review, finding 24).
-- Harlech-PCP specification, section 3.2, says that `scan_mode` bypasses
-  every reset synchronizer, but only `u_reset_sync` is bypassed in the RTL
-  (found in the review of 1.2, not new in 1.2).
 
 ## Layout of the repository
 
