@@ -340,8 +340,8 @@ default   29 of 30             18 of 20             3
 3         26 of 30             16 of 20             8
 ========  ===================  ===================  =========
 
-On the RTL of release 1.2, with its bank clock gates, the default draw
-catches 26 of 30 mutants (86.7%, bar 85%) and 18 of 20 in control logic
+On the RTL of releases 1.2 and 1.3, with their bank clock gates, the
+default draw catches 26 of 30 mutants (86.7%, bar 85%) and 18 of 20 in control logic
 (90%, bar 70%). It leaves the six survivors below. Mutants 26 and 92
 are those of 1.1 (mutants 4 and 92 of the table that follows). The locked
 bench does not reach the other four, and the sign-off's check, which runs
@@ -363,28 +363,48 @@ Mutant  Change                                                         Failing s
 ======  =============================================================  ==============
 
 The scenes drive the whole top and compare every output word with the
-model. They are given below.
+model. The two-state scenes run with ``BUTTERFLIES`` = 1, and the
+``one_sample`` scenes also with 2. They are given below.
 
-============  ==============================================================
-Scene         Stimulus and checks
-============  ==============================================================
-close_sweep   40 pulses of 225 samples with ``HOLD_OFF`` set and a sample
-              in every cycle, each ended by the next pulse's first sample
-              while the FIFO is full. Since 225 is 1 modulo 32, the entry
-              on which a pulse closes moves by one each time, and every
-              one of the 32 entries closes a pulse. Every gate arrives and
-              equals the model, and the input overflow flag is set only
-              where a sample was dropped.
-fabric_reset  A fabric reset while the compute side runs, with one strobe
-              250 ns into the reset and one after its release. Neither
-              gives a packet, ``STATUS.MISSED`` is set and ``CTRL`` reads
-              0. After ``ENABLE`` is set and committed again, the next
-              pulse is processed and equals the model.
-short_window  From power-up with every register unknown (Icarus, four-state),
-              pulses with windows of two gates and then one gate, which
-              find no surface. No output is unknown after the reset, and
-              every packet equals the model.
-============  ==============================================================
+==================  ============================================================
+Scene               Stimulus and checks
+==================  ============================================================
+close_sweep         40 pulses of 225 samples with ``HOLD_OFF`` set and a sample
+                    in every cycle, each ended by the next pulse's first sample
+                    while the FIFO is full. Since 225 is 1 modulo 32, the entry
+                    on which a pulse closes moves by one each time, and every
+                    one of the 32 entries closes a pulse. Every gate arrives and
+                    equals the model, and the input overflow flag is set only
+                    where a sample was dropped.
+fabric_reset        A fabric reset while the compute side runs, with one strobe
+                    250 ns into the reset and one after its release. Neither
+                    gives a packet, ``STATUS.MISSED`` is set and ``CTRL`` reads
+                    0. After ``ENABLE`` is set and committed again, the next
+                    pulse is processed and equals the model.
+short_window        From power-up with every register unknown (Icarus,
+                    four-state), pulses with windows of two gates and then one
+                    gate, which find no surface. No output is unknown after the
+                    reset, and every packet equals the model.
+one_sample_close    With ``HOLD_OFF`` set, pulse A of 384 samples, then pulse B
+                    of one sample (``tuser`` without ``tlast``) while the engine
+                    works on A, ended by the first sample of a 700-sample pulse
+                    C, then a pulse of 250. Every packet, B's gate and record
+                    among them, equals the model, ``STATUS`` reads ``OVERRUN``
+                    only, and a cycle limit fails a hang.
+one_sample_missed   A and B as above, then a pulse without a strobe that ends B
+                    and is dropped (``MISSED``), then a pulse of 300 samples.
+one_sample_sweep    27 rounds of A, B and a 64-sample C, with the waits between
+                    them chosen so that C's first sample finds B's sample queued
+                    behind A, alone in the FIFO while forward stage 0 holds the
+                    input buffer, leaving the FIFO in that cycle, or written.
+                    The scene fails unless all four states were met.
+hold_off_full       With ``m_axis_tready`` low, four pulses (400, 4, 4 and 4
+                    samples) fill the pulse table. ``HOLD_OFF`` is then
+                    committed, and from 33 cycles later ``s_axis_tready`` must
+                    be low for 200 cycles and after a strobe. A fifth pulse is
+                    offered while held off, ``m_axis_tready`` rises, all five
+                    packets equal the model and ``STATUS.OVERFLOW`` stays clear.
+==================  ============================================================
 
 Mutant 25 fails the framer's own assertion first, and the scene's checks
 without assertions. Mutant 97 is seen only in four-state simulation: its

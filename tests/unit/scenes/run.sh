@@ -37,18 +37,39 @@ echo "top cases: RTL from $rtl"
 # Vectors
 python3 "$here/top_cases.py" "$build/cases" --seed 1
 
-# Two-state scenes
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
-  --top-module top_cases_tb --Mdir "$build/obj" -o top_cases_tb \
-  "${sources[@]}" > "$build/build.log" 2>&1 \
-  || { tail -40 "$build/build.log"; exit 1; }
+# Two-state scenes, each with its cycle limit, in both engine sizes
+scenes_1=(
+  close_sweep:400000
+  fabric_reset:400000
+  one_sample_close:60000
+  one_sample_missed:40000
+  hold_off_full:55000
+  one_sample_sweep:330000
+)
+scenes_2=(
+  one_sample_close:60000
+  one_sample_missed:40000
+  one_sample_sweep:210000
+)
 
 status=0
-for scene in close_sweep fabric_reset; do
-  "$build/obj/top_cases_tb" "+scene=$scene" "+cases=$build/cases" +verilator+seed+1 +verilator+rand+reset+2 \
-    > "$build/$scene.log" 2>&1 || true
-  grep -E "^(MISS|NOTE|TOP CASES)" "$build/$scene.log" | head -20 || true
-  grep -qx "TOP CASES PASS" "$build/$scene.log" || { tail -5 "$build/$scene.log"; echo "$scene: FAIL"; status=1; }
+for butterflies in 1 2; do
+  obj=$build/obj_$butterflies
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+    -GBUTTERFLIES="$butterflies" --top-module top_cases_tb --Mdir "$obj" -o top_cases_tb \
+    "${sources[@]}" > "$build/build_$butterflies.log" 2>&1 \
+    || { tail -40 "$build/build_$butterflies.log"; exit 1; }
+
+  list=scenes_$butterflies[@]
+  for item in "${!list}"; do
+    scene=${item%%:*}
+    log=$build/${scene}_$butterflies.log
+    "$obj/top_cases_tb" "+scene=$scene" "+cases=$build/cases" "+limit=${item##*:}" \
+      +verilator+seed+1 +verilator+rand+reset+2 > "$log" 2>&1 || true
+    echo "$scene, BUTTERFLIES=$butterflies"
+    grep -E "^(MISS|NOTE|TOP CASES)" "$log" | head -20 || true
+    grep -qx "TOP CASES PASS" "$log" || { tail -5 "$log"; echo "$scene: FAIL"; status=1; }
+  done
 done
 
 # Four-state scene, from power-up with every register unknown

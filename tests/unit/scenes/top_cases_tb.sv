@@ -4,7 +4,9 @@
 
 `timescale 1ns / 1ps
 
-module top_cases_tb;
+module top_cases_tb #(
+  parameter int BUTTERFLIES = 1
+);
 
   // ===========================================================================
   // Clocks and resets
@@ -50,7 +52,9 @@ module top_cases_tb;
   logic [31:0] hrdata;
   logic [7:0]  scan_out;
 
-  harlech_pcp dut (
+  harlech_pcp #(
+    .BUTTERFLIES (BUTTERFLIES)
+  ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .s_axis_tdata  (s_axis_tdata),
@@ -94,6 +98,9 @@ module top_cases_tb;
   localparam int OP_FABRIC = 6;
   localparam int OP_DRAIN  = 7;
   localparam int OP_COVER  = 8;
+  localparam int OP_READY  = 9;
+  localparam int OP_OUTPUT = 10;
+  localparam int OP_STATES = 11;
 
   // An operation line holds the operation, its argument, data and mask.
   // An expected line holds the flags (0 tuser, 1 tlast), data and mask.
@@ -159,8 +166,8 @@ module top_cases_tb;
   // Output monitor
   // ===========================================================================
 
-  // m_axis_tready stays high, so a word is taken at the edge after every
-  // falling edge on which m_axis_tvalid is high
+  // m_axis_tready changes just after a rising edge, so a word is taken at
+  // the edge after every falling edge on which both valid and ready are high
   int received       = 0;
   int packet         = 0;
   int packet_word    = 0;
@@ -188,7 +195,7 @@ module top_cases_tb;
       end
     end
 
-    if (m_axis_tvalid === 1'b1) begin
+    if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
       if (received < expected.size()) begin
         line_t word;
         word = expected[received];
@@ -222,6 +229,21 @@ module top_cases_tb;
   always @(negedge clk) begin
     if (dut.u_framer.close_in_fifo === 1'b1)
       closed_entries[dut.u_framer.fifo_tail] = 1'b1;
+  end
+
+  // FIFO state at a close: 0 the open pulse's last sample behind others,
+  // 1 alone and held, 2 leaving in the same cycle, 3 already written
+  logic [3:0] close_states = '0;
+
+  always @(negedge clk) begin
+    if (dut.u_framer.close === 1'b1) begin
+      if (dut.u_framer.fifo_count > 6'd1)
+        close_states[0] = 1'b1;
+      else if (dut.u_framer.fifo_count == 6'd1)
+        close_states[dut.u_framer.pop ? 2 : 1] = 1'b1;
+      else
+        close_states[3] = 1'b1;
+    end
   end
 
   // ===========================================================================
@@ -297,6 +319,7 @@ module top_cases_tb;
   // ===========================================================================
 
   int limit_cycles = 400_000;
+  int operation    = 0;
 
   initial begin
     string directory;
@@ -321,11 +344,11 @@ module top_cases_tb;
     hresetn = 1'b1;
     repeat (60) @(negedge clk);
 
-    for (int index = 0; index < ops.size(); index++) begin
+    for (operation = 0; operation < ops.size(); operation++) begin
       line_t       entry;
       logic [31:0] data;
       bit          error;
-      entry = ops[index];
+      entry = ops[operation];
       if (entry.op != OP_SAMPLE)
         idle_input();
 
@@ -363,9 +386,34 @@ module top_cases_tb;
           while (received < entry.data)
             @(negedge clk);
         end
+        OP_READY: begin
+          int wrong;
+          int first_wrong;
+          wrong       = 0;
+          first_wrong = -1;
+          for (int cycle = 0; cycle < entry.data; cycle++) begin
+            if (s_axis_tready !== entry.argument[0]) begin
+              if (wrong == 0)
+                first_wrong = cycle;
+              wrong++;
+            end
+            @(negedge clk);
+          end
+          check(wrong == 0, $sformatf("s_axis_tready not %b in %0d of %0d cycles, first in cycle %0d",
+                                      entry.argument[0], wrong, entry.data, first_wrong));
+        end
+        OP_OUTPUT: begin
+          @(posedge clk);
+          #(0.5);
+          m_axis_tready = entry.argument[0];
+        end
         OP_COVER: begin
           check(&closed_entries, $sformatf("pulses closed in the FIFO on entries %b, expected all 32",
                                            closed_entries));
+        end
+        OP_STATES: begin
+          check(&close_states, $sformatf("pulses closed with the FIFO in states %b, expected all four",
+                                         close_states));
         end
         default: begin
           check(1'b0, $sformatf("unknown operation %0d", entry.op));
@@ -391,8 +439,8 @@ module top_cases_tb;
       @(posedge clk);
       cycles++;
     end
-    $display("MISS  %0t  scene %s stopped after %0d cycles with %0d of %0d output words",
-             $time, scene, cycles, received, expected.size());
+    $display("MISS  %0t  scene %s stopped after %0d cycles at operation %0d of %0d with %0d of %0d output words",
+             $time, scene, cycles, operation + 1, ops.size(), received, expected.size());
     $display("TOP CASES FAIL  watchdog");
     $finish;
   end
