@@ -314,6 +314,7 @@ ci-units:
 	bash tests/unit/surface/run.sh
 	bash tests/unit/engine/run.sh 1
 	bash tests/unit/scenes/run.sh
+	bash tests/unit/gates/run.sh
 
 ci-checks: ci-flow
 	bash scripts/check_butterfly_latency.sh

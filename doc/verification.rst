@@ -208,6 +208,10 @@ check_fifo_fill.sh              framer FIFO fill at one sample in 13 cycles
 check_gate_activity.sh          the workload with a monitor on every clock
                                 gate: no gated edge in a cycle without the
                                 bank's load and no load without an edge
+tests/unit/gates/run.sh         the top with and without its four idle
+                                gates in lockstep under random traffic:
+                                every output equal in every cycle, every
+                                idle gate closed at times
 ==============================  ===========================================
 
 The FIFO check's results on the RTL with the priority of stage 0 and the
@@ -320,6 +324,55 @@ locator banks                          13     locator clock   under 1 %
 subtractor banks                       12     subtractor      0 to 7.5 %
                                               clock
 =====================================  =====  ==============  =============
+
+2.2 Idle gate lockstep
+----------------------
+
+A register behind a unit's idle gate goes stale when its next value
+depends on a signal that can change while the gate is closed. The lockstep
+bench builds the RTL twice, once as it is and once with the enable of
+``u_clock_gate`` in the framer, engine, locator and subtractor tied to 1,
+and drives both copies with the same constrained-random traffic at the
+ports. It compares ``s_axis_tready``, the ``m_axis`` outputs,
+``hreadyout``, ``hresp`` and ``hrdata`` of the two copies in every cycle of
+their clock, and fails at the first difference with its cycle and port. It
+also fails when an idle gate of the first copy never closes. Both copies
+start from zero state, since ``hrdata``, the crossings' hold registers and
+the SRAMs have no reset, and the template and replica memories are then
+written with random words through the AHB.
+
+The traffic changes pace in episodes of 20,000 to 150,000 ``clk`` cycles
+(bursts, output stalls, idle stretches and resets). It holds strobes with
+and without samples, pulses of 1 to 5,000 samples ended by
+``s_axis_tlast`` or by the next first sample, offered in every cycle, one
+in 13 or at random spacing, and stray samples. ``m_axis_tready`` falls at
+random and for up to 4,000 cycles. The AHB side commits ``CTRL`` with
+random ``ENABLE``, ``SUBTRACT``, ``REPLICA_SEL`` and ``HOLD_OFF``, writes
+windows and thresholds, places windows whose last gate is the first gate
+of a block, reads and clears ``STATUS``, writes and reads both memories and
+makes wrong-size and misaligned accesses. Either domain is reset for the
+minimum 160 ns. Seeds 1 to 3 run 2,000,000 ``clk`` cycles each with
+``BUTTERFLIES`` 1 and 2, and the six runs take about 30 s.
+
+On the RTL of commit 6e0c8b3 the bench passes, with the shares of closed
+cycles given below.
+
+================  ==============  ==================
+Gate              Closed share    Closings a run
+================  ==============  ==================
+``u_framer``      71.0 to 79.6 %  84,896 to 116,518
+``u_engine``      40.5 to 58.4 %  5,723 to 19,448
+``u_locator``     89.8 to 93.9 %  445 to 707
+``u_subtractor``  73.9 to 85.2 %  1,452 to 2,133
+================  ==============  ==================
+
+Thirteen copies of the RTL, each without one term of a unit's
+``clock_enable``, were run, and nine fail. The four that pass drop the
+engine's ``ahb_busy`` and the subtractor's ``memory_capture``, each high
+only while the memory request that keeps its gate open is held, and the
+locator's ``multiply_busy`` and the subtractor's ``record_due``. Neither of
+the last two was found to be the only open term of its gate in any cycle
+of the runs, so the bench does not reach the case that they cover.
 
 3 Mutants
 =========
