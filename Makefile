@@ -432,16 +432,18 @@ views-scan: $(scan_views) $(FLOW_DIR)/reports/views_check_scan.txt
 # ---------------------------------------------------------------------------
 
 # A release is rebuilt from its own commit in a folder of its own, for
-# example 'make release-1.1 RELEASE_GOAL=signoff'. Release 1.0 is the base
-# build 'final'; release 1.1 is the ECO 'eco1' on that build.
+# example 'make release-1.1 RELEASE_GOAL=signoff'. Releases 1.0 and 1.2 are
+# base builds 'final'; release 1.1 is the ECO 'eco1' on the 1.0 build.
 RELEASE_1.0_COMMIT = a7705a9
 RELEASE_1.1_COMMIT = d0b2dba
+RELEASE_1.2_COMMIT = 3667675
 RELEASE_1.0_GOAL   = final
 RELEASE_1.1_GOAL   = eco1
+RELEASE_1.2_GOAL   = final
 RELEASE_GOAL      ?=
 
-.PHONY: release-1.0 release-1.1
-release-1.0 release-1.1: release-%:
+.PHONY: release-1.0 release-1.1 release-1.2
+release-1.0 release-1.1 release-1.2: release-%:
 	rm -rf build/release-$*/src
 	mkdir -p build/release-$*/src build/release-$*/build
 	git archive $(RELEASE_$*_COMMIT) | tar -x -C build/release-$*/src
