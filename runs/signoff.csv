@@ -1,19 +1,19 @@
 name,figure,value
 harlech_pcp,bench_block_cycles,2543
 harlech_pcp,bench_pulse_cycles,14652
-harlech_pcp,cell_area_um2,959124
+harlech_pcp,cell_area_um2,960193
 harlech_pcp,core_area_um2,2.12121e+06
 harlech_pcp,die_area_um2,2.18435e+06
 harlech_pcp,excepted_endpoints,2722
 harlech_pcp,exceptions,10
-harlech_pcp,hold_slack_ns,0.088884
+harlech_pcp,hold_slack_ns,0.060103
 harlech_pcp,max_delays_ns,47.3
 harlech_pcp,period_ns,7.3
-harlech_pcp,power_mw,38.1463
-harlech_pcp,setup_slack_ns,0.148813
-harlech_pcp,synth_cells,89725
+harlech_pcp,power_mw,37.8495
+harlech_pcp,setup_slack_ns,0.189061
+harlech_pcp,synth_cells,91488
 harlech_pcp,timed_endpoints,29573
-harlech_pcp,wire_length_um,2.41926e+06
+harlech_pcp,wire_length_um,2.41364e+06
 harlech_pcp_eco1,bench_block_cycles,2543
 harlech_pcp_eco1,bench_pulse_cycles,14652
 harlech_pcp_eco1,cell_area_um2,1.03338e+06
