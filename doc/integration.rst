@@ -566,3 +566,34 @@ registers to the 1.1 models has to be timed again with the 1.2 views.
 
 In shift mode (``scan_en`` at 1) every bank gate is open, as the unit gates
 are, so the chains shift on every edge of both clocks as before.
+
+10 Release 1.3
+==============
+
+Release 1.3 is release 1.2 with two defects of the framer mended
+(Harlech-PCP specification, section 6.6). The ports, the pins' names,
+layers, shapes and positions, the outline, the register map and ``ID``
+(0x5043_5002) are those of 1.2, so software cannot tell the two apart by
+``ID``. On 1.0 to 1.2 a DDC that ends every pulse with ``s_axis_tlast``,
+and software that commits ``HOLD_OFF`` only while no pulse is in flight,
+avoid the two defects.
+
+What changes for the top is given below, from run signoff-9 (commit
+6e0c8b3) and the views of its build.
+
+==========================  ======================================  ==========================
+Item                        Release 1.2                             Release 1.3
+==========================  ======================================  ==========================
+power on the workload       38.1 mW                                 37.8 mW
+``clk`` latency to the      2.29 to 3.28 ns slow,                   2.31 to 3.20 ns slow,
+block's registers           0.99 to 1.46 ns fast                    0.98 to 1.41 ns fast
+``hclk`` latency            0.85 to 1.00 ns slow                    0.86 to 0.93 ns slow
+``clk`` to output, model    3.36 to 4.72 ns slow                    3.46 to 4.61 ns slow
+scan chains                 868 on each of chains 0 to 6            868 on chains 0 to 4, 869
+                            (``clk``), 415 on chain 7 (``hclk``)    on chain 5, 867 on chain
+                                                                    6, 415 on chain 7
+ports, pins, outline        section 9                               unchanged
+==========================  ======================================  ==========================
+
+A top timed with the 1.2 views has to be timed again with the 1.3 views,
+since the clock latencies and the model's output delays moved.

@@ -1102,3 +1102,11 @@ clock gate on ``hrdata``             once per read                             m
 clock gate on the configuration      once per register write                   measured in the record
 registers                                                                      of release 1.2
 ===================================  ========================================  ======================
+
+Release 1.3 changes the framer for two failing tests (Harlech-PCP
+verification, section 3), with unchanged ports, registers and figures. A
+first sample that ends an open pulse marks the close on the FIFO's newest
+entry whenever one is stored, so a pulse of one sample is closed on its
+own entry, and the framer's clock gate also opens while ``HOLD_OFF`` is set
+and every pulse table entry is in use, so that ``s_axis_tready`` falls
+(section 2.11).

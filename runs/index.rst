@@ -14,7 +14,7 @@ the last column by its title: Run record: trial netlist; Run record: clock
 tree and routing; Route closure and first sign-off runs; Review changes
 and closure at the fixed outline; Sign-off run NAME; Release 1.0; Run record: functional ECO of 1.1; Release 1.1; Run record:
 clock latency, correlation and power recovery; Run record: power recovery
-toward release 1.2; Release 1.2. A run
+toward release 1.2; Release 1.2; Release 1.3. A run
 whose commit reads "not kept" ran on an intermediate state of the files
 that is not in the project's history, and its record names the change.
 
@@ -511,3 +511,23 @@ that is not in the project's history, and its record names the change.
      - 0
      - 38.146 mW on the workload
      - Release 1.2
+   * - signoff-9
+     - 6e0c8b3
+     - clean clone, ``make signoff`` with ``--record`` from synthesis: SIGNOFF PASS, 30 passed, record written
+     - +0.189
+     - 0.000
+     - +0.060 fast, +0.184 slow
+     - 0
+     - 0
+     - 37.850 mW on the workload, 44,149 logic cells
+     - Release 1.3
+   * - release-1.3
+     - 0b91633
+     - ``signoff run --release`` on signoff-9's build: SIGNOFF PASS, 31 passed, record compared with signoff-9
+     - +0.189
+     - 0.000
+     - +0.060 fast, +0.184 slow
+     - 0
+     - 0
+     - 37.850 mW on the workload
+     - Release 1.3

@@ -8,35 +8,56 @@ surface echo and subtracts a scaled template around it. It is hardened as
 the flat macro `harlech_pcp` on IHP SG13G2 with six SRAMs, a 137 MHz compute
 clock and a 100 MHz AHB-Lite fabric clock.
 
-![Routed layout](runs/layout-1.2.png)
+![Routed layout](runs/layout-1.3.png)
 
-The picture is the GDS of release 1.2 (run signoff-8, commit 3667675):
+The picture is the GDS of release 1.3 (run signoff-9, commit 6e0c8b3):
 three SRAM rows with their pin edges toward the two logic bands, Metal5
 straps over the SRAMs and TopMetal1 stripes as the supply pins.
 
 ## Status
 
-**Release 1.2, signed off; the main line.** Release 1.2 is a new base
-build of the function, ports and pins of release 1.1 (`ID` reads
-0x5043_5002) with less power: 84 clock gates in front of register banks
-that seldom load (Harlech-PCP specification, sections 3.1 and 6.6), a
-clock tree of `sg13g2_buf_4` leaves and `sg13g2_buf_8` branches, the
-flow's timing on the sign-off's cell Liberty, and two ECO rounds on the
-routed block. In a clean clone of commit 3667675 with an empty `build`
-folder, `make signoff` (run signoff-8) gave SIGNOFF PASS with 31 checks
-passed, and `signoff run signoff/harlech_pcp.toml --release` (run
-release-1.2), run beside it on the same build once the flow and the own
-checks had ended, gave SIGNOFF PASS with 31 checks passed and nothing
-open. The block draws 38.1 mW on the workload run against 63.6 mW for
-1.1 and the goal of 50.0 mW: clock network 9.2 mW (23.8), registers
-13.0 mW (23.7), SRAMs 11.3 mW (11.3), logic 4.8 mW (4.8). The records are
-in `runs/` ("Release 1.2", "Power of release 1.2", "Power of release
-1.1", which gives each change its reason, and "Run record: power recovery
-toward release 1.2").
-The commits after 3667675 add records, the directed top-level scenes of
-`make ci`, `make correlation` and `make clock-tree`, and wording of the
-power table and excerpt scripts; none is an input of a flow stage or of
-the sign-off's checks other than `runs/`.
+**Release 1.3, signed off; the main line.** Release 1.3 is release 1.2
+with two defects of the framer mended, and the same ports, pins, outline,
+register map and `ID` (0x5043_5002), so software cannot tell 1.2 and 1.3
+apart by `ID`. In a clean clone of commit 6e0c8b3 with an empty `build`
+folder, `make signoff SIGNOFF_ARGS=--record` (run signoff-9) gave SIGNOFF
+PASS with 30 checks passed and wrote its figures to `runs/signoff.csv`.
+With that file committed (0b91633, which changes no input of the flow or
+the sign-off besides it), `signoff run signoff/harlech_pcp.toml --release`
+on the same build (run release-1.3) gave SIGNOFF PASS with 31 checks passed, `record` among them, and nothing
+open. The block
+draws 37.8 mW on the workload run (goal 50.0 mW): clock network 8.9 mW,
+registers 12.9 mW, SRAMs 11.3 mW, logic 4.8 mW. The records are in
+`runs/` ("Release 1.3" and "Power of release 1.3"). The commits after
+0b91633 add the records of release 1.3 and this text; none is an input
+of a flow stage or of the sign-off.
+
+**Defects of releases 1.0 to 1.2.** Releases 1.0, 1.1 and 1.2 carry two
+defects of the framer, with either `BUTTERFLIES` value (runs/, "Release
+1.3", section 1, gives the causes).
+
+- A pulse of one sample without `s_axis_tlast`, ended by the next first
+  sample while the engine works on an earlier pulse, can stop the framer:
+  `s_axis_tready` stays low and every later pulse is lost until a compute
+  reset. A DDC that ends every pulse with `s_axis_tlast` avoids it.
+- `HOLD_OFF` committed while all four pulse table entries are in use
+  leaves `s_axis_tready` high until the next sample, so the next pulse
+  is dropped whole and `STATUS.OVERFLOW` is set. Committing `HOLD_OFF`
+  only while no pulse is in flight avoids it.
+
+**Release 1.2, signed off.** Release 1.2 is a new base build of the
+function, ports and pins of release 1.1 with less power: 84 clock gates in
+front of register banks that seldom load (Harlech-PCP specification,
+sections 3.1 and 6.6), a clock tree of `sg13g2_buf_4` leaves and
+`sg13g2_buf_8` branches, the flow's timing on the sign-off's cell Liberty,
+and two ECO rounds on the routed block. In a clean clone of commit 3667675,
+`make signoff` (run signoff-8) gave SIGNOFF PASS with 31 checks passed,
+and `signoff run signoff/harlech_pcp.toml --release` (run release-1.2),
+run beside it on the same build once the flow and the own checks had
+ended, gave SIGNOFF PASS with 31 checks passed and nothing open. It drew
+38.1 mW against 63.6 mW for 1.1. The records are in `runs/` ("Release
+1.2", "Power of release 1.2", "Power of release 1.1", which gives each
+change its reason, and "Run record: power recovery toward release 1.2").
 
 **Release 1.0, signed off.** In a clean clone, `make signoff` (run
 signoff-4, on commit b1b6308) gave SIGNOFF PASS, and then `signoff run
@@ -63,22 +84,27 @@ Each release is rebuilt from its own commit in a folder of its own:
 |---|---|---|---|
 | 1.0 | a7705a9 | `make release-1.0` (`RELEASE_GOAL=signoff` for the sign-off) | `build/release-1.0/build/flow/final.odb` |
 | 1.1 | d0b2dba | `make release-1.1` (`RELEASE_GOAL=signoff` for both sign-offs) | `build/release-1.1/build/eco1/final.odb` |
-| 1.2 | 3667675 | `make signoff` in a clean clone, then `signoff run signoff/harlech_pcp.toml --release` | `build/flow/final.odb` |
+| 1.2 | 3667675 | `make release-1.2` (`RELEASE_GOAL=signoff` for the sign-off) | `build/release-1.2/build/flow/final.odb` |
+| 1.3 | 6e0c8b3, 0b91633 | `make signoff` in a clean clone, then `signoff run signoff/harlech_pcp.toml --release` | `build/flow/final.odb` |
 
-The ECO's patch, stage and configuration live at the 1.1 commit and have
-left the main line, whose CI no longer runs them.
+The 1.1 ECO's patch and stage scripts (`eco/`) and its sign-off
+configuration (`signoff/harlech_pcp_eco1.toml` and its `[frozen]` table)
+stay in the tree for reference. Neither the Makefile nor CI uses them;
+they run at commit d0b2dba, which `make release-1.1` rebuilds.
 
 The RTL was frozen at commit 0fec15e, and the outline derived then is
 fixed in the flow: a die of 1,557.60 x 1,402.38 um (2,184,347 um2), core
 1,537.44 x 1,379.70 um, aspect 1.114. After the freeze the RTL changed for
 three review cases (commit register, window recovery, priority of forward
 stage 0 on the input buffer, with a 32-entry FIFO), for one routed path
-(the framer's port registers) and for the saturation count of 1.1;
-Harlech-PCP specification, section 6.6, gives the reasons.
+(the framer's port registers), for the saturation count of 1.1 and for
+the framer mends of 1.3; Harlech-PCP specification, section 6.6, gives
+the reasons.
 
-The layout picture above is that of release 1.2. The first table below
-gives release 1.0, the second the rows in which 1.1 differs, and the third
-the rows in which 1.2 differs. Every figure names its run.
+The layout picture above is that of release 1.3. The first table below
+gives release 1.0, the second the rows in which 1.1 differs, the third
+the rows in which 1.2 differs and the fourth the rows in which 1.3
+differs from 1.2. Every figure names its run.
 
 ## Targets and results
 
@@ -144,6 +170,25 @@ The other rows of the 1.0 table passed for 1.2 too.
 | coverage | 90% lines and branches | 98.6% lines, 98.6% branches | release-1.2 |
 | mutants | 85% of all, 70% of control | 86.7%, 90.0% | release-1.2 |
 | scan chains | -- | 868 flops on each of chains 0 to 6, 415 on chain 7, shift clean | signoff-8 own checks |
+
+The figures of release 1.3 that differ from 1.2 are given below, from
+run signoff-9 on commit 6e0c8b3; run release-1.3 judged the same build.
+The other rows of the 1.2 table passed for 1.3 too, with the same figures
+for the pulse budget, block interval, butterfly, surface loop and FIFO.
+
+| Target | Limit | Measured, release 1.3 | Run |
+|---|---|---|---|
+| compute clock `clk`, setup | 7.30 ns, slack >= 0 | +0.189 ns slow (the `hresetn` crossing bound), +0.780 ns typical, +1.123 ns fast | signoff-9 |
+| hold, every mode and corner | slack >= 0 | +0.060 ns fast (`s_axis_tdata[21]`), +0.116 ns typical, +0.184 ns slow | signoff-9 |
+| scan shift, both domains | 40 ns | setup +24.97 ns slow, hold +0.060 ns fast | signoff-9 |
+| clock tree | fanout 8, clock-pin slew 150 ps | latency 2.31 to 3.20 ns slow, 1,976 cells on `clk` with 151 delay buffers, slew 112 ps typical | signoff-9, views |
+| power, workload run | goal 50.0 mW | 37.8 mW (clock 8.9 mW, registers 12.9 mW, macros 11.3 mW, logic 4.8 mW) | signoff-9 |
+| cells | 64,000 | 44,149 logic cells | signoff-9 |
+| routing layers | Metal1 to TopMetal1 | 2.41 m of wire, none on TopMetal2 | signoff-9 |
+| static IR drop | 2% per rail | 0.092% VDD, 0.078% VSS (1.1 mV) | signoff-9 |
+| coverage | 90% lines and branches | 98.6% lines, 98.6% branches | signoff-9 |
+| mutants | 85% of all, 70% of control | 86.7%, 90.0% | signoff-9 |
+| scan chains | -- | 868 flops on chains 0 to 4, 869 on chain 5, 867 on chain 6, 415 on chain 7, shift clean | signoff-9 own checks |
 
 The logic by unit and the reasons for the count are in Harlech-PCP
 specification, section 1. The count of 1.2 against 1.1 is explained in
@@ -211,43 +256,48 @@ record: functional ECO of 1.1"):
   mode appear in `func` timing at the top, and the abstract's antenna
   figures carry no partial metal area.
 
-Release 1.2 leaves these open besides (runs/, "Release 1.2" and "Run
-record: power recovery toward release 1.2"):
+Releases 1.2 and 1.3 leave these open besides (runs/, "Release 1.2",
+"Release 1.3" and "Run record: power recovery toward release 1.2"):
 
-- The release run ran beside `make signoff`'s own sign-off run on the
-  same build, once the flow and the own checks had ended, and not after
-  it. The record check compared with the figures of run signoff-7 (a run
-  that failed on one open net, whose other figures this build repeated).
-- The clock tree's mean latency is 3.02 ns at the slow corner (1.1:
-  2.03 ns), set by the engine gate's H-tree, to which the tree builder
-  balances every other branch with 175 delay buffers. It takes that time
-  from the reset and crossing bounds, whose inputs count from a register
-  near the mean arrival; the worst setup path is the `hresetn` bound at
-  +0.149 ns. Feeding the bank gates from `clk` (trial cts-trial-c) made
-  it longer and was not kept.
+- Release 1.2's release run ran beside `make signoff`'s own sign-off run
+  on the same build, once the flow and the own checks had ended, and
+  compared with the figures of run signoff-7. Release 1.3's `make
+  signoff` ran at 6e0c8b3 and its release run at 0b91633, which differ
+  in no input of the flow or the sign-off other than `runs/signoff.csv`.
+- The clock tree's latency is 2.31 to 3.20 ns at the slow corner (1.1:
+  about 2.0 ns), set by the engine gate's H-tree, to which the tree
+  builder balances every other branch with 151 delay buffers. It takes
+  that time from the reset and crossing bounds, whose inputs count from a
+  register near the mean arrival; the worst setup path is the `hresetn`
+  bound at +0.189 ns. Feeding the bank gates from `clk` (trial
+  cts-trial-c) made it longer and was not kept.
 - The flow's stages read the constraints before the SPEF, so the port
-  budgets' reference registers differ from the sign-off's and input port
-  paths read up to 22 ps better in the flow (`make correlation`); every
-  register path agrees to 0.1 ps. The order was not changed.
-- A hold delay cell of 0.807 ns behind the `m_axis_tready` input buffer
-  is the cause of that port's loss of setup slack in the 1.1 views; in
-  the 1.2 views the port has 0.830 ns.
+  budgets' reference registers differ from the sign-off's, and on the
+  1.2 database input port paths read up to 22 ps better in the flow
+  (`make correlation`, not repeated for 1.3); every register path agreed
+  to 0.1 ps. The order was not changed.
+- A hold delay cell behind the `m_axis_tready` input buffer takes that
+  port's setup slack; in the 1.3 views the port has 0.730 ns.
 - Downsizing on paths with slack and operand isolation were not tried.
 - The sign-off's mutant check counts six survivors on the locked bench
   (86.7% and 90%). The four in logic that 1.2 changed (a FIFO entry's
   overflow flag, the FIFO's close index, `fabric_running` during a
   fabric reset, the locator's `multiply_left` without reset) fail the
-  directed top-level scenes of `tests/unit/scenes`, added to `make ci`
-  after commit 3667675; the last is seen only in four-state simulation.
-  The two of 1.1 are shown unobservable (Harlech-PCP verification,
-  section 3).
-- The RTL comparison rests on random cycles for 298 of 21,566 compare
+  directed top-level scenes of `tests/unit/scenes`; the last is seen
+  only in four-state simulation. The two of 1.1 are shown unobservable
+  (Harlech-PCP verification, section 3).
+- The RTL comparison rests on random cycles for 293 of 21,566 compare
   points behind the `[[retimed]]` registers, which Yosys merges with
   equal ones.
-- The gate activity check compares each gate with its own load signal,
-  so an enable that differs from 1.1's load condition passes it; a
-  side-by-side run of the 1.1 and 1.2 RTL is not part of the project
-  (Harlech-PCP design review, finding 24).
+- The gate activity check compares each bank gate with its own load
+  signal, so an enable that differs from 1.1's load condition passes it
+  (Harlech-PCP design review, finding 24). The idle gate lockstep bench
+  compares the block with and without its four idle gates only; it never
+  finds the locator's `multiply_busy` or the subtractor's `record_due` as
+  the only open term of its gate (Harlech-PCP verification, section 2.2).
+- The scenes of the one-sample close meet the FIFO's states at waits
+  tuned on the present engine timing; the sweep fails if a timing change
+  loses one of the four states.
 
 ## Layout of the repository
 
@@ -263,6 +313,7 @@ record: power recovery toward release 1.2"):
 | `signoff/` | sign-off configuration, locked limits, supply sources |
 | `doc/` | specification, interface, design review, verification, integration |
 | `runs/` | run table, run records, sign-off excerpts and recorded figures |
+| `eco/` | the functional ECO of release 1.1, run at commit d0b2dba only |
 
 ## Flow
 
@@ -284,8 +335,8 @@ project's own checks on the routed design (butterfly latency, surface
 loop, four-state reset simulation, scan shift through all eight chains,
 FIFO fill, saturation, gate activity), then the whole `signoff run
 signoff/harlech_pcp.toml` in both modes, and writes an excerpt of its
-report. On ten threads the 1.2 flow to the read-back of the views took
-2 h 35 min, and the own checks and the sign-off about an hour.
+report. On ten threads the 1.3 flow to the read-back of the views took
+48 minutes, and the own checks and the sign-off 21 minutes.
 `make correlation` compares the flow's timing with the sign-off's on its
 ten worst endpoints, and `make clock-tree` counts the clock tree's cells
 and levels.
@@ -310,7 +361,7 @@ make ci
 It runs the model's checks, `signoff run signoff/harlech_pcp.toml --only
 lock,design,bench,coverage,mutants`, the unit benches, the flow through
 detailed placement with the floorplan check and the logic by unit, the
-directed top-level scenes, the butterfly-latency, surface-loop, reset-X,
-scan-shift, FIFO-fill,
+directed top-level scenes, the idle gate lockstep bench, the
+butterfly-latency, surface-loop, reset-X, scan-shift, FIFO-fill,
 saturation and gate-activity checks, and `signoff run --early` on the
 placed database.
