@@ -715,14 +715,14 @@ runs                                             0x5043_5002
   the netlist. Forcing keep on every flip-flop made the sign-off's random
   comparison with the RTL fail in ``u_complex_mult.slice``, so it was not
   done.
-* In release 1.2 the sign-off's comparison of the netlist with the RTL
-  found no partner for 251 registers of the RTL that synthesis merged with
+* From release 1.2 the sign-off's comparison of the netlist with the RTL
+  finds no partner for 251 registers of the RTL that synthesis merged with
   equal ones (the operand copies, the write-back pipeline's flags, the
   bank write port, the replica write data and mask, the locator's input
   stage). They are listed under ``[[retimed]]`` in
-  ``signoff/harlech_pcp.toml``, so 299 of its 21,566 compare points rest on
-  its random cycles, and 68 registers behind them never changed in those
-  cycles.
+  ``signoff/harlech_pcp.toml``, so in release 1.3 293 of its 21,566
+  compare points rest on its random cycles (299 in 1.2), and 68 registers
+  behind them never changed in those cycles.
 * Two bits, ``u_locator.square_i_high[23]`` and ``square_q_high[23]``, are
   not proved equal to the RTL by the sign-off's comparison; they rest on
   its random runs, as it notes.
@@ -732,3 +732,18 @@ runs                                             0x5043_5002
   the timing, so a change of the engine's or the subtractor's timing can
   move the coincidences away unseen by the bench. The saturation check
   then fails, and the constants must be set again from its figures.
+* The ``one_sample`` scenes place the one-sample pulse against the FIFO's
+  states by fixed waits, set for the present engine timing, and the
+  sweep meets the state in which the pulse's entry leaves the FIFO in the
+  ending cycle at one wait for each ``BUTTERFLIES`` value. The sweep's
+  check of all four states fails the scene if a timing change loses one.
+* ``hold_off_full`` sends its first pulse at one sample in 13 cycles so
+  that no sample is dropped with ``HOLD_OFF`` clear, and allows 33 cycles
+  from the commit for ``s_axis_tready`` to fall (the 200 ns of the
+  configuration copy and three cycles). The scene checks only through
+  the ports that every table entry is in use at the commit.
+* The idle gate lockstep bench starts both copies from zero state, uses
+  one AHB transfer at a time and never stops ``hclk``, and it reaches
+  neither the locator's ``multiply_busy`` nor the subtractor's
+  ``record_due`` as the only open term of its gate. Bank gates are
+  compared only through the idle gates around them.
