@@ -87,6 +87,11 @@ Each release is rebuilt from its own commit in a folder of its own:
 | 1.2 | 3667675 | `make release-1.2` (`RELEASE_GOAL=signoff` for the sign-off) | `build/release-1.2/build/flow/final.odb` |
 | 1.3 | 6e0c8b3, 0b91633 | `make signoff` in a clean clone, then `signoff run signoff/harlech_pcp.toml --release` | `build/flow/final.odb` |
 
+`make release-1.2` (goal `final`, ten threads) was run once on commit
+1f95776 and repeated the flow lines of run release-1.2 exactly, from the
+synthesis's 43,288 logic cells to the second ECO round's +0.065 ns; its
+sign-off was not run again.
+
 The 1.1 ECO's patch and stage scripts (`eco/`) and its sign-off
 configuration (`signoff/harlech_pcp_eco1.toml` and its `[frozen]` table)
 stay in the tree for reference. Neither the Makefile nor CI uses them;
