@@ -531,3 +531,13 @@ that is not in the project's history, and its record names the change.
      - 0
      - 37.850 mW on the workload
      - Release 1.3
+   * - rebuild-1.2
+     - 1f95776
+     - ``make release-1.2``: release 1.2 rebuilt from 3667675 to ``final``, flow lines equal to release-1.2's
+     - +0.171 (flow)
+     - 0.000
+     - +0.089 fast, +0.190 slow (flow)
+     - 0
+     - 0
+     - 43,288 logic cells at the floorplan
+     - Release 1.3

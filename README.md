@@ -87,8 +87,8 @@ Each release is rebuilt from its own commit in a folder of its own:
 | 1.2 | 3667675 | `make release-1.2` (`RELEASE_GOAL=signoff` for the sign-off) | `build/release-1.2/build/flow/final.odb` |
 | 1.3 | 6e0c8b3, 0b91633 | `make signoff` in a clean clone, then `signoff run signoff/harlech_pcp.toml --release` | `build/flow/final.odb` |
 
-`make release-1.2` (goal `final`, ten threads) was run once on commit
-1f95776 and repeated the flow lines of run release-1.2 exactly, from the
+`make release-1.2` (goal `final`, ten threads, run rebuild-1.2) was run
+once on commit 1f95776 and repeated the flow lines of run release-1.2 exactly, from the
 synthesis's 43,288 logic cells to the second ECO round's +0.065 ns; its
 sign-off was not run again.
 
