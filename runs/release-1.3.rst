@@ -134,6 +134,12 @@ of 1.0.
 .. image:: layout-1.3.png
    :width: 60%
 
+``make release-1.2``, which now rebuilds release 1.2 from commit 3667675
+in ``build/release-1.2``, was run once to ``final`` on ten threads (run
+rebuild-1.2, from commit 1f95776). Its flow lines equal those of run
+release-1.2, from the synthesis's 43,288 logic cells to the second ECO
+round's +0.065 ns; its sign-off was not run again.
+
 3 Results against release 1.2
 =============================
 
@@ -208,12 +214,6 @@ The excerpt of run signoff-9 is given below. Its "with changes" is the
 The excerpt of run release-1.3 is given below.
 
 .. include:: release-1.3-excerpt.rst
-
-``make release-1.2``, which now rebuilds release 1.2 from commit 3667675
-in ``build/release-1.2``, was run once to ``final`` on ten threads (run
-rebuild-1.2, from commit 1f95776). Its flow lines equal those of run
-release-1.2, from the synthesis's 43,288 logic cells to the second ECO
-round's +0.065 ns; its sign-off was not run again.
 
 6 Not run or open
 =================
